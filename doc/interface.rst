@@ -1,0 +1,476 @@
+Kairouan-WLE interface
+======================
+
+Kairouan-WLE is seen from outside through five interfaces: the NoC input and
+result ports on the core clock, the AHB-Lite slave on the fabric clock, the
+through-bus on the through-bus clock, and the scan ports. Inside the block the
+eight partitions are reached over the link and result ports, which are also the
+ports of the hardened ``kwle_partition``. All data words are little-endian
+within their bus: word ``i`` of a 256-bit beat is ``noc_in_data[32*i+31:32*i]``.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``core_clk``
+     - in
+     - core clock, 943 ps
+   * - ``core_rst_n``
+     - in
+     - core reset, active low, asserted and released at any time
+   * - ``fab_clk``
+     - in
+     - fabric clock, 2,500 ps
+   * - ``fab_rst_n``
+     - in
+     - fabric reset, active low, released synchronously to ``fab_clk`` (AHB ``HRESETn``)
+   * - ``xb_clk``
+     - in
+     - through-bus clock, 1,000 ps
+   * - ``xb_rst_n``
+     - in
+     - through-bus reset, active low, asserted and released at any time
+
+The three clocks are asynchronous to one another. The minimum length of each
+reset, and what each reset clears on its own, are given in the specification
+under *Resets*. While the logic behind an interface is in reset or still
+clearing, that interface holds its ready low (the AHB slave answers as
+described under *AHB-Lite*).
+
+NoC input
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``noc_in_valid``
+     - in
+     - beat valid
+   * - ``noc_in_ready``
+     - out
+     - beat accepted on a rising edge of ``core_clk`` with ``noc_in_valid``
+   * - ``noc_in_data[255:0]``
+     - in
+     - beat, eight 32-bit words
+
+The input carries packets. A packet is a header beat followed by its data
+beats. The header beat holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Field
+   * - 0
+     - 31:0
+     - command word, forwarded to the partitions as a ``HEADER`` link word (below)
+   * - 1
+     - 3:0
+     - target: 0 to 7 a partition, 8 all partitions, 15 chosen by the distributor
+   * - 2
+     - 8:0
+     - number of data words ``D`` that follow (0 to 305)
+   * - 3 to 7
+     - 31:0
+     - reserved, zero
+
+A ``GROUP`` packet then has one kind beat, in which bit ``j`` is 1 when data
+word ``j`` is a backward reference and 0 when it is a literal. The data words
+follow in ``ceil(D/8)`` beats, data word ``j`` in word ``j mod 8`` of beat
+``j div 8``. Unused words of the last beat are ignored.
+
+.. list-table:: Packets accepted on the NoC input
+   :header-rows: 1
+
+   * - Command
+     - Target
+     - ``D``
+     - Data words
+   * - ``SEARCH`` (1)
+     - 15
+     - 305
+     - 49 border pixels, then 256 pixels in raster order
+   * - ``GROUP`` (2)
+     - 8
+     - 1 to 256
+     - symbol words, after the kind beat
+   * - ``BUILD`` (4)
+     - 8
+     - 0
+     - none
+   * - ``PROBE`` (5)
+     - 0 to 7
+     - 0
+     - none; word 0 is sent as a ``PROBE`` link word
+
+Search tiles are handed to partitions 0 to 7 in turn, each tile in input order
+to the next partition in that order, and the distributor waits for that
+partition. A packet with any other command or target, or a ``D`` outside the
+range given, is dropped whole and counted in ``STATUS.dropped``.
+
+Command word
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Bits
+     - Field
+   * - all
+     - 31:28
+     - command
+   * - ``SEARCH``
+     - 15:0
+     - tile index
+   * - ``SEARCH``
+     - 16
+     - tile lies on the image's top edge
+   * - ``SEARCH``
+     - 17
+     - tile lies on the image's left edge
+   * - ``GROUP``
+     - 15:0
+     - tile index ``t`` within the image
+   * - ``GROUP``
+     - 21:16
+     - current group of the tile (later passes); filled in by the block in the first pass
+   * - ``GROUP``
+     - 22
+     - first merge pass
+   * - ``GROUP``
+     - 23
+     - first tile of an image (all group histograms are cleared before it)
+   * - ``MOVE`` (3)
+     - 15:0, 21:16
+     - tile index and the group that the tile joins (made by the block, never accepted on the input)
+   * - ``PROBE``
+     - 27:24
+     - bank
+   * - ``PROBE``
+     - 9:0
+     - bin within the bank
+
+Pixels and symbols
+~~~~~~~~~~~~~~~~~~
+
+A pixel is ARGB: alpha in bits 31:24, red 23:16, green 15:8 and blue 7:0. The
+border pixels of a tile come in this order: the left column (x = -1, y = 0 to
+15), the top row (y = -1, x = -1 to 16) and the right column (x = 16, y = 0 to
+14). The right column and the top row's last pixel hold the top-right
+neighbour that the WebP lossless predictors use, including the image's
+right-edge substitution, so the partition needs no right-edge flag. Border
+pixels outside the image are zero and are not used.
+
+A literal symbol word has the pixel layout: green, red, blue and alpha literals.
+A backward-reference symbol word holds the length prefix (0 to 23) in bits 7:0
+and the distance prefix (0 to 39) in bits 15:8. Other bits are zero.
+
+NoC result
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``noc_out_valid``
+     - out
+     - result word valid
+   * - ``noc_out_ready``
+     - in
+     - result word taken on a rising edge of ``core_clk`` with ``noc_out_valid``
+   * - ``noc_out_data[127:0]``
+     - out
+     - result word
+
+Every result word has the same frame:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 127:124
+     - type: 1 search result, 2 grouping decision, 3 code lengths, 4 probe
+   * - 123:120
+     - partition index
+   * - 119:96
+     - tag
+   * - 95:0
+     - payload, three words: ``[95:64]``, ``[63:32]``, ``[31:0]``
+
+.. list-table:: Result words
+   :header-rows: 1
+
+   * - Type
+     - Tag
+     - Payload
+   * - search result
+     - tile index in 15:0, best predictor in 19:16
+     - predictor cost; cross-color word; cross-color cost
+   * - grouping decision
+     - tile index in 15:0
+     - group in ``[69:64]``; the tile's cost under that group in ``[63:32]``; zero
+   * - code lengths
+     - group in 21:16, empty group in 23, word index in 7:0
+     - three length words of the group (zero past the last)
+   * - probe
+     - bank in 13:10, bin in 9:0
+     - count in ``[15:0]``, zero elsewhere
+
+The cross-color word holds the green-to-red multiplier in bits 7:0, the
+green-to-blue multiplier in 15:8 and the red-to-blue multiplier in 23:16, each
+an 8-bit two's complement value. A length word holds eight 4-bit code lengths,
+symbol ``8k+i`` of the group in bits ``4i+3:4i`` of length word ``k``. The 136
+length words of a group cover its 1,088 symbols in the order green (280), red
+(256), blue (256), alpha (256), distance (40). Code-length result word ``n``
+of a group carries length words ``3n``, ``3n+1`` and ``3n+2``. An empty group
+gives one code-length result word with tag bit 23 set and a zero payload.
+
+Results leave in the order in which they are complete in the collector. Two
+partitions that complete a result word in the same cycle are served lower
+partition first. The result words of one partition keep their order.
+
+AHB-Lite
+--------
+
+The slave follows AMBA 3 AHB-Lite for 32-bit single transfers. ``HRESP`` is
+OKAY with zero wait states for every mapped access. An access to an unmapped
+address, an access that is not 32 bits wide, or a write while the core domain
+is in reset gets the two-cycle ERROR response, and the write has no effect.
+Burst and protection signals are accepted and ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+   * - ``ahb_hsel``, ``ahb_haddr[31:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hburst[2:0]``, ``ahb_hprot[3:0]``, ``ahb_hmastlock``, ``ahb_hwdata[31:0]``, ``ahb_hready``
+     - in
+   * - ``ahb_hrdata[31:0]``, ``ahb_hreadyout``, ``ahb_hresp``
+     - out
+
+Registers
+~~~~~~~~~
+
+Only ``haddr[11:0]`` is decoded; the upper bits are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4B574C45
+     - block identifier
+   * - 0x004
+     - ``CONTROL``
+     - RW
+     - 0
+     - bit 0 ``enable``: the NoC input accepts packets only while set
+   * - 0x008
+     - ``TILES``
+     - RW
+     - 0
+     - bits 15:0: number of tiles ``T`` of the image being grouped
+   * - 0x00C
+     - ``COMMIT``
+     - WO
+     - 0
+     - writing 1 to bit 0 sends ``CONTROL`` and ``TILES`` to the core; reads as zero
+   * - 0x010
+     - ``STATUS``
+     - RO
+     - 0
+     - bit 0 core in reset, bit 1 commit pending, bits 15:8 ``dropped``, bits 31:16 search results sent
+   * - 0x014
+     - ``PARAMETERS``
+     - RO
+     - 
+     - bits 3:0 ``BANKS``, bits 11:8 groups per partition ``G``
+
+The core uses the committed values, which it keeps through a fabric reset. After
+a core reset it asks for them again and holds ``noc_in_ready`` low until it has
+them. ``STATUS`` is sampled from the core domain and may lag by a few fabric
+cycles.
+
+Through-bus
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Description
+   * - ``xbw_wr_valid``, ``xbw_wr_ready``, ``xbw_wr_data[255:0]``
+     - write path in at the west edge
+   * - ``xbe_wr_valid``, ``xbe_wr_ready``, ``xbe_wr_data[255:0]``
+     - write path out at the east edge
+   * - ``xbe_rd_valid``, ``xbe_rd_ready``, ``xbe_rd_data[255:0]``
+     - read return in at the east edge
+   * - ``xbw_rd_valid``, ``xbw_rd_ready``, ``xbw_rd_data[255:0]``
+     - read return out at the west edge
+
+Each path is a valid/ready channel through exactly three register stages. A
+word accepted at the input edge is valid at the output three ``xb_clk`` cycles
+later when the path is empty, and each path moves one word a cycle while both
+ends are ready. Words are never lost, duplicated or reordered. ``xb_rst_n``
+empties both paths and holds both input readies low while it is asserted.
+
+Scan
+----
+
+``scan_en`` selects shift for every scan chain. ``scan_in[S-1:0]`` and
+``scan_out[S-1:0]`` are the chain ends, with ``S`` given in the specification
+under *Scan*. In functional mode ``scan_en`` is held low.
+
+Partition link and result ports
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``core_clk``, ``core_rst_n``
+     - in
+     - clock; reset, an ordinary synchronous input registered at the pin
+   * - ``link_valid``, ``link_ready``
+     - in, out
+     - link word handshake
+   * - ``link_data[31:0]``
+     - in
+     - link word
+   * - ``link_kind[2:0]``
+     - in
+     - kind of the link word
+   * - ``link_last``
+     - in
+     - last word of a packet
+   * - ``result_valid``, ``result_ready``
+     - out, in
+     - result word handshake
+   * - ``result_data[31:0]``
+     - out
+     - result word
+   * - ``result_kind[1:0]``
+     - out
+     - kind of the result word
+   * - ``result_last``
+     - out
+     - last word of a result
+   * - ``scan_en``, ``scan_in[23:0]``, ``scan_out[23:0]``
+     - in, in, out
+     - scan
+
+Every partition port is registered at the pin, so both handshakes allow for
+words in flight. A sender presents a word only in a cycle in which its own
+registered copy of the receiver's ready is high, which may lag the receiver by
+up to two cycles, and the receiver takes every word that it is sent. After
+lowering ``link_ready`` the partition still takes up to four words, and after
+lowering ``result_ready`` the top still takes up to four result words.
+
+.. list-table:: Link word kinds
+   :header-rows: 1
+
+   * - Kind
+     - Name
+     - Data
+   * - 0
+     - ``HEADER``
+     - command word
+   * - 1
+     - ``BORDER``
+     - border pixel
+   * - 2
+     - ``PIXEL``
+     - pixel
+   * - 3
+     - ``LITERAL``
+     - literal symbol word
+   * - 4
+     - ``REFERENCE``
+     - backward-reference symbol word
+   * - 5
+     - ``CONFIG``
+     - partition index in bits 2:0
+   * - 6
+     - ``PROBE``
+     - probe command word
+   * - 7
+     - reserved
+     - ignored
+
+A ``CONFIG`` word is sent to each partition by the block after every core reset
+and before any other word. A ``BUILD`` header is a packet of one word. A
+``MOVE`` header is a packet of one word sent only to the partition that owns
+the group, ahead of the next tile.
+
+.. list-table:: Result word kinds
+   :header-rows: 1
+
+   * - Kind
+     - Name
+     - Words
+   * - 0
+     - search result
+     - four: tile index in 15:0 and best predictor in 19:16; predictor cost; cross-color word; cross-color cost
+   * - 1
+     - group cost
+     - one for each group that the partition owns, lowest first: cost in 23:0, group in 29:24
+   * - 2
+     - code lengths
+     - for each group owned, lowest first: a group word (group in 5:0, empty in 8), then 136 length words unless empty
+   * - 3
+     - probe
+     - one: count in 15:0, bin in 25:16, bank in 29:26
+
+``result_last`` marks the last word of a search result, of a set of group
+costs, of a partition's code lengths, and every probe word.
+
+Probe and bin-update timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A probe reads one bin straight from its bank's macros, without forwarding. The
+bank's read port must be free in the probe's read cycle, so a probe is sent
+only while the addressed bank is otherwise idle. The partition asserts this.
+
+The following offsets are fixed, counted in ``core_clk`` cycles from the cycle
+in which the link word is taken on the pins (``link_valid`` high and the word
+registered at the following edge):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Cycle
+   * - a ``GROUP`` packet of one symbol word, in the first merge pass, taken by
+       the group's owner while idle: the first symbol's update is in stage S1
+     - ``c + 6``, where ``c`` is the cycle of the symbol word
+   * - a ``PROBE`` word: the macro read edge (end of that cycle)
+     - ``p + 2``, where ``p`` is the cycle of the probe word
+   * - an update in S1 in cycle ``s``: the bin write edge (end of that cycle)
+     - ``s + 3``
+
+The bin-update latency is the number of cycles from the update's S1 cycle to
+the first probe read edge that sees the new count, so a design that writes at
+the end of its fourth cycle measures 4. Symbol ``i`` of a symbol word enters S1
+in cycle ``c + 6 + i``, with green, red, blue, alpha for a literal and length
+prefix, distance prefix for a backward reference.
