@@ -1,0 +1,411 @@
+#!/usr/bin/env python3
+"""Generate the test cases in tests/cases from the reference model.
+
+Run from anywhere as python3 model/make_cases.py [output folder]. Every case
+uses fixed seeds, so the output is the same on every run.
+"""
+
+import os
+import random
+import sys
+
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import kwle_model as model  # noqa: E402
+
+CASE_BANKS = 14
+
+
+# synthetic images
+
+def _hash(value, salt):
+    value = (value * 0x9E3779B1 + salt * 0x85EBCA77) & 0xFFFFFFFF
+    value ^= value >> 15
+    value = (value * 0x2C1B3C6D) & 0xFFFFFFFF
+    value ^= value >> 12
+    return value
+
+
+def _argb(alpha, red, green, blue):
+    return ((alpha & 255) << 24) | ((red & 255) << 16) | ((green & 255) << 8) | (blue & 255)
+
+
+def _style_pixel(style, x, y, rng):
+    if style == "flat":
+        return 0xFF5A7D33
+    if style == "smooth":
+        green = 2 * x + 3 * y + rng.choice((-1, 0, 0, 1))
+        red = green + (green >> 1) + rng.choice((0, 0, 1))
+        return _argb(255, red, green, green - 20 + (x >> 2))
+    if style == "rows":
+        value = _hash(y, 1)
+        return _argb(255, value >> 8, value >> 16, value)
+    if style == "columns":
+        value = _hash(x, 2)
+        return _argb(255, value >> 8, value >> 16, value)
+    if style == "diagonal":
+        value = _hash(x - y + 1000, 3)
+        return _argb(255, value >> 8, value >> 16, value)
+    if style == "antidiagonal":
+        value = _hash(x + y, 4)
+        green = value >> 16
+        return _argb(255, green + 40, green, value)
+    if style == "alpha":
+        green = x + 2 * y
+        return _argb(255 - 4 * (x & 15) - (y & 7), 3 * green, green + rng.choice((0, 1)), 200 - green)
+    if style == "texture":
+        level = ((x + 2 * y) & 3) * 50 + rng.choice((0, 0, 0, 2))
+        return _argb(255, level - 30, level, level + 10)
+    if style == "noise":
+        return rng.getrandbits(32) | 0xC0000000
+    raise ValueError(style)
+
+
+def make_image(styles, seed):
+    """Image of len(styles) x len(styles[0]) tiles, each tile drawn in its own style."""
+    rng = random.Random(seed)
+    height = 16 * len(styles)
+    width = 16 * len(styles[0])
+    return [[_style_pixel(styles[y // 16][x // 16], x, y, rng) for x in range(width)] for y in range(height)]
+
+
+def image_tile(image, tile_x, tile_y):
+    """The tile at (tile_x, tile_y) with its border pixels, the right-edge rule applied."""
+    height = len(image)
+    width = len(image[0])
+    tiles_wide = width // 16
+    left = 16 * tile_x
+    top = 16 * tile_y
+
+    def inside(x, y):
+        return image[y][x] if 0 <= x < width and 0 <= y < height else 0
+
+    def top_right(x, y):
+        if y < 0:
+            return 0
+        if x == width:
+            return image[y + 1][0]
+        return inside(x, y)
+
+    border = [inside(left - 1, top + y) for y in range(16)]
+    border += [inside(left + x, top - 1) for x in range(-1, 16)]
+    border.append(top_right(left + 16, top - 1))
+    border += [top_right(left + 16, top + y) for y in range(15)]
+    pixels = [image[top + y][left + x] for y in range(16) for x in range(16)]
+    index = tile_y * tiles_wide + tile_x
+    return model.SearchTile(index, int(tile_y == 0), int(tile_x == 0), border, pixels)
+
+
+def search_header(tile):
+    return (model.COMMAND_SEARCH << 28) | (tile.left_edge << 17) | (tile.top_edge << 16) | tile.index
+
+
+# symbol streams
+
+def literal(green, red, blue, alpha=255):
+    return (0, _argb(alpha, red, green, blue))
+
+
+def reference(length_prefix, distance_prefix):
+    return (1, (distance_prefix << 8) | length_prefix)
+
+
+PALETTES = [
+    [(20, 200, 40), (22, 198, 41), (24, 201, 39), (21, 199, 40), (60, 180, 30)],
+    [(128, 128, 128), (130, 126, 129), (127, 131, 125), (200, 10, 10)],
+    [(250, 5, 100), (245, 8, 104), (240, 12, 98), (22, 198, 41), (5, 5, 5), (251, 6, 101)],
+]
+
+
+def symbol_tile(rng, palette, words, reference_share, alpha=255):
+    result = []
+    colors = PALETTES[palette]
+    for _ in range(words):
+        if rng.random() < reference_share:
+            length_prefix = min(23, int(rng.expovariate(0.4)) + 2 * palette)
+            distance_prefix = min(39, int(rng.expovariate(0.25)) + 6 * palette)
+            result.append(reference(length_prefix, distance_prefix))
+        else:
+            green, red, blue = rng.choice(colors)
+            result.append(literal(green + rng.choice((0, 0, 0, 1)), red, blue, alpha))
+    return result
+
+
+def group_header(tile, group, first_pass, image_start):
+    return (model.COMMAND_GROUP << 28) | (image_start << 23) | (first_pass << 22) | (group << 16) | tile
+
+
+def probe_command(bank, bin_index):
+    return (model.COMMAND_PROBE << 28) | (bank << 24) | bin_index
+
+
+# partition cases
+
+class PartitionCase:
+    def __init__(self, partition_index=0):
+        self.partition = model.Partition(CASE_BANKS)
+        self.link = []
+        self.results = []
+        self.word(model.LINK_CONFIG, 1, partition_index)
+
+    def word(self, kind, last, data):
+        self.link.append((kind, last, data))
+        self.results.extend(self.partition.take(kind, last, data))
+
+    def packet(self, words):
+        for n, (kind, data) in enumerate(words):
+            self.word(kind, int(n == len(words) - 1), data)
+
+    def search(self, tile):
+        words = [(model.LINK_HEADER, search_header(tile))]
+        words += [(model.LINK_BORDER, d) for d in tile.border]
+        words += [(model.LINK_PIXEL, d) for d in tile.pixels]
+        self.packet(words)
+
+    def group(self, header, symbols):
+        words = [(model.LINK_HEADER, header)]
+        words += [(model.LINK_REFERENCE if r else model.LINK_LITERAL, d) for r, d in symbols]
+        self.packet(words)
+
+    def move(self, tile, group):
+        self.packet([(model.LINK_HEADER, (model.COMMAND_MOVE << 28) | (group << 16) | tile)])
+
+    def build(self):
+        self.packet([(model.LINK_HEADER, model.COMMAND_BUILD << 28)])
+
+    def probe(self, bank, bin_index):
+        self.word(model.LINK_PROBE, 1, probe_command(bank, bin_index))
+
+    def later_pass(self, tile, group, symbols):
+        """A later-pass tile, then the MOVE that the grouping controller would send to this partition.
+
+        The groups of the other partitions are taken as empty, so their cost is the
+        empty-bin cost of every symbol and a tie goes to this partition's lower group.
+        """
+        start = len(self.results)
+        self.group(group_header(tile, group, 0, 0), symbols)
+        costs = {(w >> 24) & 63: w & 0xFFFFFF for _, _, w in self.results[start:]}
+        best = min(costs, key=lambda g: (costs[g], g))
+        self.move(tile, best)
+        return best
+
+
+def _case_lines(words):
+    return ["%01x%01x%08x" % (kind, last, data) for kind, last, data in words]
+
+
+def write_partition_case(folder, name, case):
+    link = _case_lines(case.link)
+    result = _case_lines(case.results)
+    _write(os.path.join(folder, name + ".link.hex"), link)
+    _write(os.path.join(folder, name + ".result.hex"), result)
+    _write(os.path.join(folder, name + ".count.hex"), ["%08x" % len(link), "%08x" % len(result)])
+    return len(link), len(result)
+
+
+def search_case():
+    styles = [
+        ["noise", "rows", "columns", "smooth"],
+        ["smooth", "diagonal", "flat", "antidiagonal"],
+        ["alpha", "texture", "flat", "noise"],
+    ]
+    image = make_image(styles, 11)
+    case = PartitionCase()
+    for tile_x, tile_y in ((1, 1), (0, 0), (0, 1), (1, 0), (2, 1)):
+        case.search(image_tile(image, tile_x, tile_y))
+    return case
+
+
+def group_case():
+    rng = random.Random(21)
+    tile_zero = symbol_tile(rng, 0, 20, 0.3)
+    tile_one = symbol_tile(rng, 0, 24, 0.3)
+    tile_nine = symbol_tile(rng, 2, 16, 0.25)
+    case = PartitionCase()
+    case.group(group_header(0, 0, 1, 1), tile_zero)
+    case.group(group_header(1, 1, 1, 0), tile_one)
+    case.group(group_header(9, 9, 1, 0), tile_nine)
+    moves = [case.later_pass(0, 0, tile_zero), case.later_pass(9, 9, tile_nine)]
+    case.build()
+    return case, moves
+
+
+def neighbours_case():
+    case = PartitionCase()
+    touched = set()
+
+    def tile(index, group, symbols, start=0):
+        case.group(group_header(index, group, 1, start), symbols)
+        for r, d in symbols:
+            for _, offset in model.word_symbols(d, r):
+                touched.add(model.group_location(group, offset))
+
+    # one word a tile: equal and neighbouring bins of one macro word
+    tile(0, 0, [literal(0x10, 0x20, 0x30, 0x40)], start=1)
+    tile(1, 0, [literal(0x11, 0x21, 0x31, 0x41)])
+    tile(2, 0, [literal(0x11, 0x21, 0x31, 0x41)])
+    tile(3, 0, [literal(0x13, 0x23, 0x33, 0x43)])
+    tile(4, 0, [reference(0, 0)])
+    tile(5, 0, [reference(1, 1)])
+    tile(6, 0, [reference(1, 1)])
+    tile(7, 0, [reference(3, 2)])
+    tile(8, 0, [literal(0x10, 0x20, 0x30, 0x40)])
+    tile(9, 0, [reference(0, 3)])
+
+    # back to back within a tile
+    tile(10, 0, [reference(0, 0), reference(1, 1), reference(1, 1), reference(2, 3), reference(2, 3), reference(0, 2)])
+    tile(11, 0, [literal(0x10, 0x20, 0x30, 0x40), literal(0x11, 0x21, 0x31, 0x41), literal(0x11, 0x21, 0x31, 0x41),
+                 literal(0x12, 0x22, 0x32, 0x42), literal(0x10, 0x20, 0x30, 0x40)])
+    tile(12, 0, [reference(0, 0), literal(0x12, 0x22, 0x32, 0x42), reference(0, 1), reference(1, 1)])
+    tile(13, 1, [literal(0x10, 0x20, 0x30, 0x40), literal(0x11, 0x21, 0x31, 0x41), reference(0, 0), reference(1, 1),
+                 reference(1, 0), literal(0x11, 0x20, 0x31, 0x40)])
+
+    for bank, bin_index in sorted(touched):
+        case.probe(bank, bin_index)
+    return case
+
+
+def latency_case():
+    case = PartitionCase()
+    case.group(group_header(0, 0, 1, 1), [reference(5, 7)])
+    bank, bin_index = model.group_location(0, model.LENGTH_PREFIX_OFFSET + 5)
+    for _ in range(4):
+        case.probe(bank, bin_index)
+    return case
+
+
+def reset_case():
+    image = make_image([["smooth", "noise"], ["texture", "antidiagonal"]], 31)
+    case = PartitionCase()
+    case.search(image_tile(image, 1, 1))
+    return case
+
+
+# top cases
+
+class TopCase:
+    def __init__(self, registers):
+        self.top = model.Top(CASE_BANKS)
+        self.registers = list(registers)
+        self.beats = []
+        self.out = []
+        for offset, value in self.registers:
+            self.top.write_register(offset, value)
+        self.top.write_register(model.REGISTER_COMMIT, 1)
+
+    def packet(self, beats):
+        for beat in beats:
+            self.beats.append(beat)
+            self.out.extend(self.top.take_beat(beat))
+
+    def search(self, tile):
+        self.packet(noc_packet(search_header(tile), model.TARGET_ANY, tile.border + tile.pixels))
+
+    def group(self, header, symbols):
+        self.packet(noc_packet(header, model.TARGET_ALL, [d for _, d in symbols], [r for r, _ in symbols]))
+
+    def build(self):
+        self.packet(noc_packet(model.COMMAND_BUILD << 28, model.TARGET_ALL, []))
+
+    def probe(self, partition, bank, bin_index):
+        self.packet(noc_packet(probe_command(bank, bin_index), partition, []))
+
+
+def _beat(words):
+    return sum((w & 0xFFFFFFFF) << (32 * i) for i, w in enumerate(words))
+
+
+def noc_packet(command_word, target, data, references=None):
+    beats = [_beat([command_word, target, len(data)])]
+    if references is not None:
+        beats.append(sum(r << j for j, r in enumerate(references)))
+    for start in range(0, len(data), 8):
+        beats.append(_beat(data[start:start + 8]))
+    return beats
+
+
+def write_top_case(folder, name, case):
+    noc = ["%064x" % beat for beat in case.beats]
+    regs = ["%04x%08x" % (offset, value) for offset, value in case.registers]
+    out = ["%032x" % word for word in case.out]
+    _write(os.path.join(folder, name + ".noc.hex"), noc)
+    _write(os.path.join(folder, name + ".regs.hex"), regs)
+    _write(os.path.join(folder, name + ".out.hex"), out)
+    _write(os.path.join(folder, name + ".count.hex"), ["%08x" % len(noc), "%08x" % len(regs), "%08x" % len(out)])
+    return len(noc), len(regs), len(out)
+
+
+def workload_case():
+    names = ["smooth", "rows", "columns", "diagonal", "antidiagonal", "alpha", "texture", "noise", "flat"]
+    rng = random.Random(41)
+    styles = [[rng.choice(names) for _ in range(8)] for _ in range(4)]
+    image = make_image(styles, 42)
+    case = TopCase([(model.REGISTER_CONTROL, 1)])
+    for tile_y in range(4):
+        for tile_x in range(8):
+            case.search(image_tile(image, tile_x, tile_y))
+    return case
+
+
+def grouping_case():
+    tiles = 12
+    rng = random.Random(51)
+    sizes = [40, 24, 256, 1, 32, 48, 16, 64, 8, 36, 20, 56]
+    palettes = [0, 1, 2, 0, 1, 2, 0, 0, 2, 1, 2, 0]
+    stream = [symbol_tile(rng, palettes[t], sizes[t], 0.3 if sizes[t] > 1 else 1.0) for t in range(tiles)]
+    case = TopCase([(model.REGISTER_CONTROL, 1), (model.REGISTER_TILES, tiles)])
+    groups = [0] * tiles
+    passes = 3
+    for merge_pass in range(passes):
+        for t in range(tiles):
+            first = int(merge_pass == 0)
+            case.group(group_header(t, 0 if first else groups[t], first, int(first and t == 0)), stream[t])
+        for word in case.out[-tiles:]:
+            groups[(word >> 96) & 0xFFFF] = (word >> 64) & 63
+    case.build()
+    return case
+
+
+def probe_case():
+    tiles = 8
+    case = TopCase([(model.REGISTER_CONTROL, 1), (model.REGISTER_TILES, tiles)])
+    case.group(group_header(0, 0, 1, 1), [literal(0x10, 0x20, 0x30), reference(4, 9), literal(0x10, 0x21, 0x30)])
+    case.group(group_header(1, 0, 1, 0), [literal(0x55, 0x66, 0x77), literal(0x55, 0x66, 0x78), reference(2, 3)])
+    case.probe(0, *model.group_location(0, 0x10))
+    case.probe(1, *model.group_location(0, model.ALPHABET_OFFSETS[1] + 0x66))
+    return case
+
+
+def _write(path, lines):
+    with open(path, "w") as handle:
+        handle.write("".join(line + "\n" for line in lines))
+
+
+def generate(root):
+    partition_folder = os.path.join(root, "partition")
+    top_folder = os.path.join(root, "top")
+    os.makedirs(partition_folder, exist_ok=True)
+    os.makedirs(top_folder, exist_ok=True)
+    _write(os.path.join(root, "README.rst"), ["Every file below this folder is generated by model/make_cases.py."])
+    summary = {}
+    summary["partition/search"] = write_partition_case(partition_folder, "search", search_case())
+    summary["partition/group"] = write_partition_case(partition_folder, "group", group_case()[0])
+    summary["partition/neighbours"] = write_partition_case(partition_folder, "neighbours", neighbours_case())
+    summary["partition/latency"] = write_partition_case(partition_folder, "latency", latency_case())
+    summary["partition/reset"] = write_partition_case(partition_folder, "reset", reset_case())
+    summary["top/workload"] = write_top_case(top_folder, "workload", workload_case())
+    summary["top/grouping"] = write_top_case(top_folder, "grouping", grouping_case())
+    summary["top/probe"] = write_top_case(top_folder, "probe", probe_case())
+    return summary
+
+
+def main():
+    default = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
+    root = sys.argv[1] if len(sys.argv) > 1 else default
+    for name, counts in generate(root).items():
+        print("%-22s %s" % (name, " ".join(str(c) for c in counts)))
+
+
+if __name__ == "__main__":
+    main()
