@@ -330,8 +330,10 @@ Through-bus
 Each path is a valid/ready channel through exactly three register stages. A
 word accepted at the input edge is valid at the output three ``xb_clk`` cycles
 later when the path is empty, and each path moves one word a cycle while both
-ends are ready. Words are never lost, duplicated or reordered. ``xb_rst_n``
-empties both paths and holds both input readies low while it is asserted.
+ends are ready. Words are never lost, duplicated or reordered. ``xb_rst_n`` is
+synchronized at each stage group, so it empties both paths and holds both input
+readies low from when it reaches the stages until they leave it, as the
+specification gives under *Resets*.
 
 Scan
 ----

@@ -1,0 +1,799 @@
+Kairouan-WLE specification
+==========================
+
+Kairouan-WLE is the transform-search and entropy-coding block of the WebP
+lossless encoder in the image-transcode accelerator. It works on tiles of 16x16
+ARGB pixels. In search mode it finds, for each tile, the best of the 14 WebP
+lossless predictors and the best cross-color multipliers, each with its entropy
+cost. In grouping mode it clusters the tiles of an image into at most 48
+prefix-code groups over repeated merge passes, working on the symbol stream of
+the match search, and then builds 15-bit length-limited code lengths for the
+groups. The block also carries the 256-bit through-bus of the JPEG decode
+cluster from its west edge to its east edge.
+
+The block is closed on ASAP7 at a 943 ps core clock (SS, 0.63 V, 100 C). It has
+two levels. Eight identical hardened partitions each hold one tile at a time,
+14 histogram banks in 28 register-file macros, and the tile in a 256x32 macro.
+The top holds the NoC and AHB-Lite ports, hands tiles to the partitions,
+collects their results, runs the grouping controller and holds the through-bus.
+The ports, the link and result formats, the NoC framing, the registers and the
+probe timing are given in the interface specification.
+
+=======================================  ==========================================
+Item                                     Name or value
+=======================================  ==========================================
+top level                                ``kwle``
+hardened partition                       ``kwle_partition``, instances ``u_partition_0`` to ``u_partition_7``
+banks per partition                      ``BANKS`` in ``kwle_pkg``, 14 (10 to 14 supported)
+groups per partition                     ``G = floor(512*(BANKS-1)/1088)``, 6 at 14 banks
+signoff configurations                   ``signoff/kwle.toml``, ``signoff/kwle_partition.toml``
+=======================================  ==========================================
+
+Clocks and modes
+----------------
+
+The three clocks are asynchronous to one another.
+
+============  ========  =====  =====  ==========================================
+Clock         Period    Setup  Pin    Logic
+============  ========  =====  =====  ==========================================
+``core_clk``  943 ps    28 ps  north  partitions, distributor, collector, grouping controller,
+                                      core side of the control crossing
+``fab_clk``   2,500 ps  75 ps  north  register file, fabric side of the control crossing
+``xb_clk``    1,000 ps  30 ps  west   through-bus
+============  ========  =====  =====  ==========================================
+
+The setup column gives the setup uncertainty, and the hold uncertainty is 8 ps
+on all three clocks. There are two modes. In ``func`` the clocks run at the
+periods above with ``scan_en`` low. In ``shift`` all clocks run at 10 ns with
+``scan_en`` held high. Both modes are timed at the SS and FF corners with 5%
+OCV. The SRAM macros have only a typical view, which is derated by a further
+10%, and figures that rest on it are estimates.
+
+=====================================  ==============  ==============
+Ports (``func``)                       Input delay     Output delay
+=====================================  ==============  ==============
+NoC input and result                   380 ps          420 ps
+through-bus                            500 ps          500 ps
+AHB-Lite                               1,000 ps        1,000 ps
+other top ports                        30% of period   30% of period
+partition link and result ports        566 ps          566 ps
+=====================================  ==============  ==============
+
+In ``shift`` each port has 30% of its clock period. Minimum delays are 0, the
+driver is ``BUFx4_ASAP7_75t_L`` and the load 5 fF. The partition's link and
+result ports give 60% of the core period to the outside (0.6 x 943 ps = 566 ps),
+because the top registers the link once in each half of the center channel and
+the wire to that register is long.
+
+The only crossings between clocks are the control crossing between the fabric
+and core domains and the reset synchronizers. The through-bus stays on
+``xb_clk`` from end to end.
+
+Resets
+------
+
+Each clock has an active-low reset. All flops have a synchronous reset, except
+datapath registers that are written before they are read and whose contents
+cannot reach a control output after reset. Clock gates are enabled while their
+logic is in reset, which lets the synchronous reset reach gated flops.
+
+- ``core_rst_n`` may be asserted and released at any time. It passes through a
+  two-stage synchronizer on ``core_clk``, which resets the top's core logic.
+  The synchronized reset is registered once more before it leaves for the
+  partitions. Inside a partition it is an ordinary synchronous input, registered
+  at the pin and then fanned out through at most two more register stages.
+- ``fab_rst_n`` is released synchronously to ``fab_clk``, as AHB ``HRESETn``
+  is. The register file uses it directly, and an AHB transfer in the first cycle
+  after the release is taken.
+- ``xb_rst_n`` may be asserted and released at any time. It passes through a
+  two-stage synchronizer on ``xb_clk`` and is registered once at each of the
+  three stage groups of the through-bus.
+- For the control crossing, ``core_rst_n`` is also synchronized into
+  ``fab_clk`` and ``fab_rst_n`` into ``core_clk``, each by a two-stage
+  synchronizer.
+
+No port accepts a transfer while the logic behind it is in reset or still
+clearing. ``noc_in_ready``, ``link_ready`` and the through-bus input readies are
+held low, and the AHB slave answers as described in the interface
+specification.
+
+Reset of one domain
+~~~~~~~~~~~~~~~~~~~
+
+``core_rst_n`` alone returns the partitions and the top's core logic to their
+reset state. Tiles, results, group histograms and the ``STATUS`` counts are
+lost. After the release the partitions clear their banks, the distributor sends
+each partition its ``CONFIG`` word, and the core asks the fabric side for the
+configuration. ``noc_in_ready`` stays low until the core has the configuration
+and the partitions are ready. While the core is in reset, ``STATUS`` bit 0 is
+set and an AHB write gets the ERROR response. The register file and the
+through-bus are not affected.
+
+``fab_rst_n`` alone returns the register file to its reset values and drops a
+pending commit. The core keeps its configuration and its traffic runs on. The
+through-bus is not affected.
+
+``xb_rst_n`` alone empties both through-bus paths and discards the words in
+them. The input readies are low from the cycle in which the reset reaches the
+stages until the stages leave it. The core and fabric domains are not affected.
+
+The control crossing moves ``CONTROL`` and ``TILES`` from the fabric domain to
+the core under a toggle handshake. A commit, or a request from the core, loads a
+holding copy in the fabric domain from the two registers and toggles the
+request. The core takes the holding copy when it sees the request change and
+toggles the acknowledge. The request, the acknowledge and the core's last-seen
+request are reset together by either reset. The holding copy has no reset. It
+is loaded only when a new request starts, and the core's first request after
+power-up loads it before it is used.
+
+Because the two sides of the crossing take a reset a few cycles apart, a fabric
+reset alone can make the core see a request change that no commit made. The core
+then takes the holding copy again, and since ``fab_rst_n`` does not touch the
+holding copy, it gets the values that it already has. A commit in flight when
+``fab_rst_n`` is asserted is either completed or dropped whole, and the core
+does not hold a mix of old and new values. After its own reset the core raises
+a request line to the fabric side, held until it is answered, and keeps
+``noc_in_ready`` low until the configuration has arrived. If the fabric domain
+is in reset at that time, the request is answered after the fabric reset ends,
+with the register file's values.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+A reset must stay asserted until all flops that it clears, in all domains that
+it reaches, have taken it. Lengths are counted from the first edge of the clock
+after the assertion, and that edge may give a metastable first sample. The bank
+clear after a core reset is not part of the length, because ``link_ready`` is
+low until the clear ends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Taken by
+     - Path to the last flop
+     - Cycles
+   * - ``core_rst_n``
+     - core domain
+     - first sample 1, synchronizer 2, register toward the partitions 1,
+       partition pin register 1, fanout registers 2, taken 1
+     - 8 ``core_clk``
+   * - ``core_rst_n``
+     - fabric side of the control crossing
+     - first sample 1, synchronizer 2, taken 1
+     - 4 ``fab_clk`` (10,000 ps)
+   * - ``fab_rst_n``
+     - register file
+     - first sample 1, taken 1
+     - 2 ``fab_clk``
+   * - ``fab_rst_n``
+     - core side of the control crossing
+     - first sample 1, synchronizer 2, taken 1
+     - 4 ``core_clk`` (3,772 ps)
+   * - ``xb_rst_n``
+     - through-bus
+     - first sample 1, synchronizer 2, stage-group register 1, taken 1
+     - 5 ``xb_clk``
+   * - ``core_rst_n``
+     - a partition on its own, at its pins
+     - pin register 1, fanout registers 2, taken 1
+     - 4 ``core_clk``
+
+The minimum length of each reset covers its longest path in its own clock.
+Four fabric cycles (10,000 ps) are 10.6 core cycles, and four core cycles
+(3,772 ps) are 1.5 fabric cycles.
+
+================  ===========================================  ==================
+Reset             Set by                                       Minimum length
+================  ===========================================  ==================
+``core_rst_n``    fabric side of the control crossing          11 ``core_clk`` cycles (10,373 ps)
+``fab_rst_n``     register file and core side of the crossing  2 ``fab_clk`` cycles (5,000 ps)
+``xb_rst_n``      through-bus stages                           5 ``xb_clk`` cycles (5,000 ps)
+partition         fanout inside the partition                  4 ``core_clk`` cycles
+================  ===========================================  ==================
+
+Partition
+---------
+
+A partition takes link words from the top, stores a tile or a tile's symbol
+words, runs the search or the grouping step on it, and returns result words.
+Each unit is one module.
+
+==============================  ================================================
+Unit                            Function
+==============================  ================================================
+``kwle_link_receiver``          pin registers and the buffer for words in flight, link word
+                                decode, partition index from ``CONFIG``, probe commands
+``kwle_tile_buffer``            tile macro (``kwle_sram_256x32``, one word per pixel or
+                                symbol word), 256 kind flags, 49 border pixels and the
+                                previous row in flops
+``kwle_predictor``              the 14 predictors on four channels with the image-edge
+                                rules, residuals
+``kwle_cross_color``            transformed red and blue residuals of the 56 cross-color
+                                candidates
+``kwle_bank`` (``BANKS``)       one histogram bank with its clock gate and two
+                                ``kwle_sram_64x64``
+``kwle_cost``                   search costs and minimum search, grouping totals and
+                                group costs
+``kwle_code_builder``           length-limited code lengths of the partition's groups
+``kwle_partition_control``      phase sequencing, clears, result words, ``link_ready``
+==============================  ================================================
+
+The SRAMs, clock gates and synchronizers are reached only through the wrappers
+``kwle_sram_64x64`` (kit macro ``fakeregfile_64x64``, read and write clocks
+each gated by their enables), ``kwle_sram_256x32`` (``fakeram7_256x32``),
+``kwle_clock_gate`` (kit ICG, test enable from ``scan_en``) and
+``kwle_synchronizer``. The project's simulation model of
+``fakeregfile_64x64`` returns X for a read of a word that is written on the
+same edge. A partition learns its index from the ``CONFIG`` word after reset,
+which keeps the eight copies identical.
+
+Link writes have priority over pass reads at the tile macro's single port, and
+a tile is not held up on the link. The kind of each symbol word is kept in a
+flag beside the tile macro, because a backward reference read back from the
+macro cannot be told from a literal.
+
+Bin-update pipeline
+~~~~~~~~~~~~~~~~~~~
+
+A bank holds 128 words of 64 bits in its two macros. The layout of a bin
+depends on the mode.
+
+==========  =====  ======================  =========  =========  =========
+Mode        Bins   Count                   Macro      Word       Lane
+==========  =====  ======================  =========  =========  =========
+search      1,024  8 bits, up to 255       bin bit 9  bits 8:3   bits 2:0
+grouping    512    16 bits, up to 65,535   bin bit 8  bits 7:2   bits 1:0
+==========  =====  ======================  =========  =========  =========
+
+The lower macro holds the bins whose macro bit is 0. A bank takes one update a
+cycle in both modes and for any sequence of bins.
+
+=========================  =====================================================
+Stage                      Work
+=========================  =====================================================
+S1 bin                     macro select, word and lane; macro and word compared with those
+                           of the updates one and two ahead (forward flags)
+S2 read                    read address and read enable of the selected macro only, from
+                           flops; the macro reads at the end of S2
+S3 access                  the whole 64-bit read word is captured
+S4 increment and forward   word from the update one ahead if it has the same macro and word,
+                           else from the update two ahead, else from the read; lane
+                           incremented, decremented or written; whole word written back
+                           with all mask bits set at the end of S4
+S5 cost                    search mode only: ``D(n)`` of the count before the update added
+                           to accumulator ``bin[9:8]``
+=========================  =====================================================
+
+An update in S1 in cycle ``s`` is read at the end of cycle ``s+1`` and written
+at the end of cycle ``s+3``. The update two ahead writes on the same edge as
+this read, and the update one ahead writes one cycle after it, and in both cases
+the read word is stale. The forwarded word replaces it. Because whole words are
+forwarded, a neighbouring bin in the same word is handled like the same bin, and
+S1 does not hold an update. The update one ahead takes priority because its word
+already contains the change of the update two ahead. In search mode updates to
+one channel come four cycles apart, and forwarding occurs only in grouping.
+
+The operations are increment, decrement, read (no change) and write (the lane
+takes the given value). An increment of a saturated bin leaves it unchanged. In
+grouping a bin at 65,535 is not decremented and a decrement of 0 leaves 0. One
+cycle after S4 the bank returns the stored count before the operation and a
+flag that is set when the stored count changed. The write-back path runs from
+the S3 word register through the 3:1 word select, one 16-bit incrementer and
+the lane insert to the macro's write pins in one cycle. The macro's
+clock-to-output is not on it.
+
+A probe reads one bin from the macros without forwarding while the bank is
+otherwise idle. Its timing, and the bin-update latency that it measures, are
+given in the interface specification, section *Probe and bin-update timing*.
+
+A clear writes zero to the 64 words of both macros at once in 64 cycles and
+clears the accumulators and the grouping totals. The banks are cleared when the
+partition leaves reset, at each switch between search and grouping (the
+partition keeps its last mode), at the start of an image in grouping, and after
+pass 1 and pass 2 of each search tile. ``link_ready`` is low during the clears
+that are not part of the tile schedule. The macros can be written during scan
+shift, and the reset that follows scan leaves the banks cleared. The bank's
+logic clock passes through one ``kwle_clock_gate``, enabled while the bank is
+busy or has input.
+
+Tile schedule
+~~~~~~~~~~~~~
+
+==================================================================  ==========
+Step (search mode, 14 banks)                                        Cycles
+==================================================================  ==========
+load: header, 49 border pixels and 256 pixels, one word a cycle     306
+pass 1: 14 predictors, four channel updates per pixel, fill         1,024 + 8
+minimum over 14 costs, bank clear                                   80
+pass 2: 56 candidate histograms, four per bank, fill                1,024 + 8
+minimum, four result words, bank clear                              90
+total with the pin registers of the link and result path            about 2,560
+==================================================================  ==========
+
+A tile takes about 2,560 cycles against the specification's limit of 3,200, a
+margin of 640 cycles (20%). The distributor sends a tile in 306 cycles, and a
+round over eight partitions takes 8 x 306 = 2,448 cycles. The partitions
+therefore set the rate at 8 x 256 / 2,560 = 0.80 pixel per cycle (800 per 1,000
+cycles, about 848 Mpixel/s at 943 ps) against the required 0.64 pixel per
+cycle.
+
+With fewer banks, pass 1 takes ``ceil(14/BANKS)`` sub-passes and pass 2
+``ceil(56/(4*BANKS))`` sub-passes, each followed by a clear. The limit rises in
+proportion to the number of sub-passes, at 1,600 cycles each. Below 14 banks a
+tile takes 306 + 4 x 1,032 + 3 x 80 + 90 = 4,764 cycles plus the pin registers.
+
+=========  ===  ======  ==========  ============  =======
+``BANKS``  G    Groups  Sub-passes  Tile cycles   Limit
+=========  ===  ======  ==========  ============  =======
+14         6    48      1 + 1       about 2,560   3,200
+12, 13     5    40      2 + 2       about 4,780   6,400
+10, 11     4    32      2 + 2       about 4,780   6,400
+=========  ===  ======  ==========  ============  =======
+
+Search
+------
+
+Pixels are ARGB. Channel ``c`` is 0 for blue (bits 7:0), 1 for green (15:8), 2
+for red (23:16) and 3 for alpha (31:24). The neighbours of pixel ``(x, y)`` are
+``L = (x-1, y)``, ``T = (x, y-1)``, ``TL = (x-1, y-1)`` and ``TR = (x+1, y-1)``,
+taken from the tile or from its border pixels (the interface specification,
+section *Pixels and symbols*). The arithmetic below is per channel, modulo 256
+unless a clamp is given.
+
+====  ==========================  ====  ==========================================
+Mode  Prediction                  Mode  Prediction
+====  ==========================  ====  ==========================================
+0     ``0xff000000``              7     ``Avg2(L, T)``
+1     ``L``                       8     ``Avg2(TL, T)``
+2     ``T``                       9     ``Avg2(T, TR)``
+3     ``TR``                      10    ``Avg2(Avg2(L, TL), Avg2(T, TR))``
+4     ``TL``                      11    ``Select(L, T, TL)``
+5     ``Avg2(Avg2(L, TR), T)``    12    ``ClampAddSubtractFull(L, T, TL)``
+6     ``Avg2(L, TL)``             13    ``ClampAddSubtractHalf(Avg2(L, T), TL)``
+====  ==========================  ====  ==========================================
+
+- ``Avg2(a, b) = (a + b) >> 1``.
+- ``Select(L, T, TL)`` gives ``L`` if ``pL < pT`` and ``T`` otherwise, with
+  ``pL`` the sum over the four channels of ``|T - TL|`` and ``pT`` the sum of
+  ``|L - TL|``.
+- ``ClampAddSubtractFull(a, b, c) = clamp255(a + b - c)``.
+- ``ClampAddSubtractHalf(a, b) = clamp255(a + (a - b) / 2)``, where the
+  division truncates toward zero.
+
+The tile header marks a tile on the image's top edge (bit 16) and left edge
+(bit 17). On such a tile the following rules replace the mode, in this order
+of precedence. Pixel ``(0, 0)`` of a tile on both edges is predicted as
+``0xff000000``. The other pixels of row 0 of a top-edge tile are predicted as
+``L``, and the remaining pixels of column 0 of a left-edge tile as ``T``. The
+residual of channel ``c`` is ``r_c = (pixel_c -
+prediction_c) mod 256``.
+
+Pass 1 and the predictor cost
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Bank ``k`` takes predictor ``k``, and in sub-pass ``s`` predictor
+``s*BANKS + k`` when that is below 14. The pixels go in raster order. Each pixel
+gives each active bank four updates in the cycle order ``c = 0, 1, 2, 3``, to
+bin ``c*256 + r_c``, and a bank takes 1,024 updates in all.
+
+Counts are 8 bits and saturate at 255. Each update adds ``D(n)`` of the count
+``n`` before the update to accumulator ``bin[9:8]`` of its bank, and the
+histograms are not scanned. With ``0*log2(0) = 0`` and rounding half up,
+
+- ``D(n) = round(64 * ((n+1)*log2(n+1) - n*log2(n)))`` for ``n`` = 0 to 254,
+- ``D(255) = 0``.
+
+The predictor cost is ``4*131072`` minus the sum of the bank's four
+accumulators. Since ``131072 = 64 * 256 * log2(256)``, the cost is close to the
+entropy of the four channel histograms in 1/64 bit. The best predictor has the
+lowest cost, with ties going to the lower mode.
+
+Pass 2 and the cross-color cost
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Pass 2 reads the tile again and uses the best predictor's residuals ``r_b``,
+``r_g`` and ``r_r``. The multipliers are 8-bit two's complement values.
+
+==============================  ===============================================
+Candidates ``i``                Multipliers
+==============================  ===============================================
+0 to 23, green-to-red           ``g2r = 4*i - 48``
+24 to 55, pair ``j = i - 24``   ``g2b = 8*(j div 4) - 32``, ``r2b = 8*(j mod 4) - 16``
+==============================  ===============================================
+
+With ``CTD(t, c) = (int8(t) * int8(c)) >>> 5`` (arithmetic shift, rounding
+toward minus infinity), the transformed values are
+
+- ``red' = (r_r - CTD(g2r, r_g)) mod 256``,
+- ``blue' = (r_b - CTD(g2b, r_g) - CTD(r2b, r_r)) mod 256``, with ``r_r`` the
+  untransformed red residual.
+
+Bank ``b`` takes candidates ``4b`` to ``4b+3``, and in sub-pass ``s``
+candidates ``4*(s*BANKS + b) + k``. Each pixel gives it four updates, ``k = 0``
+to 3 in cycle order, to bin ``k*256 + v``, where ``v`` is ``red'`` for a
+green-to-red candidate and ``blue'`` for a pair. Accumulator ``k`` of bank
+``b`` belongs to candidate ``4b + k``, and the candidate cost is ``131072``
+minus the accumulator. The best green-to-red candidate is the lowest of the 24
+and the best pair the lowest of the 32, ties going to the lower index. The
+cross-color cost is the sum of the two. The search result is four words, laid
+out in the interface specification.
+
+Grouping
+--------
+
+A group holds the five WebP alphabets of one prefix-code group, 1,088 bins of
+16 bits. The colour cache is not supported.
+
+============  ============  ====================================================
+Alphabet      Bins          Symbols
+============  ============  ====================================================
+0 green       0 to 279      literal 0 to 255, length prefix ``lp`` (0 to 23) at ``256 + lp``
+1 red         280 to 535    literal
+2 blue        536 to 791    literal
+3 alpha       792 to 1047   literal
+4 distance    1048 to 1087  distance prefix 0 to 39
+============  ============  ====================================================
+
+Global group ``g`` belongs to partition ``g div G`` as its local group ``l = g
+mod G``. Offset ``o`` of local group ``l`` is partition bin ``n = l*1088 + o``,
+which is bin ``n mod 512`` of bank ``n div 512``. At 14 banks the six groups
+take 6,528 of the 6,656 bins of the first 13 banks, and bank ``BANKS-1`` is the
+code builder's work area. Because 1,088 is more than twice 512, the ``G`` bins
+of one symbol lie in ``G`` different banks and the ``G`` reads of a symbol go
+out in one cycle.
+
+A literal word with the values ``v_g``, ``v_r``, ``v_b`` and ``v_a`` gives four
+symbols in the order green, red, blue, alpha, in bins ``v_g``, ``280 + v_r``,
+``536 + v_b`` and ``792 + v_a``. A backward-reference word gives the length
+prefix (bin ``256 + lp``) and then the distance prefix (bin ``1048 + dp``). The banks take one symbol a cycle. The kind of a word comes with
+it on the link and stays in the tile buffer's kind flags.
+
+Counts and totals
+~~~~~~~~~~~~~~~~~
+
+Counts are 16 bits and saturate at 65,535. A saturated bin is not decremented,
+and a decrement of 0 leaves 0. Each group has five alphabet totals ``N_a`` of
+25 bits. A total changes by one only when the stored count actually changes,
+and it always equals the sum of its alphabet's stored counts. The largest total
+is 280 x 65,535 = 18,349,800, below 2^25.
+
+The costs use a fixed-point log2 in 1/64 bit. For ``x`` from 1 to 2^25 - 1, with
+``e`` the position of the leading one and ``m = ((x << 6) >> e) & 63``,
+
+- ``L(x) = 64*e + FRAC[m]``,
+- ``FRAC[m] = round(64 * log2(1 + m/64))``, rounding half up.
+
+``L`` is non-decreasing and at most 1,599.
+
+Merge passes
+~~~~~~~~~~~~
+
+The host sends the image's symbol stream once per merge pass, one ``GROUP``
+packet per tile. The words of a tile go to all eight partitions and are stored
+in each tile macro.
+
+Image start
+   A header with bit 23 set makes each partition clear its banks and totals
+   before it takes the tile's symbol words, with ``link_ready`` low while it
+   clears.
+
+First pass
+   In a header with bit 22 set the top fills bits 21:16 with the seed group
+   ``floor(8G*t/T)``, where ``t`` is the tile index and ``T`` comes from
+   ``TILES``. The seed is 0 when ``T`` is 0 and is clamped to ``8G-1``. The
+   owner of the seed adds the tile's symbols (increments) from its tile macro.
+   The top emits a grouping decision with the seed and a cost of 0 and sends no
+   ``MOVE``.
+
+Later passes
+   The header carries the tile's current group ``c`` from the previous pass's
+   decisions. The owner of ``c`` first removes the tile from ``c`` (decrements
+   its symbols). Then each partition computes the cost of the tile under each of
+   its groups and sends ``G`` cost words, lowest group first. The grouping
+   controller takes the minimum over the ``8G`` costs, ties going to the lower
+   group, emits the grouping decision and sends ``MOVE`` with the group ``g``
+   and the tile index to the owner of ``g``. The owner adds the tile from its
+   tile macro and holds ``link_ready`` low while it does.
+
+The cost of a tile under local group ``l`` is the sum over the tile's symbols
+``s`` of
+
+- ``L(N_a) - L(h)`` when ``h > 0``,
+- 1,280 when ``h = 0``,
+
+where ``h`` is the count of ``s`` in group ``l`` and ``N_a`` the group's total
+of the symbol's alphabet, both taken after the removal. A tile has at most 1,024
+symbols, and a cost is at most 1,024 x 1,599 = 1,637,376, well inside the 24-bit
+field of the cost word.
+
+The distributor starts the next tile only after the ``MOVE`` of the previous
+tile has been sent, and the ``MOVE`` goes ahead of the next tile's words on the
+owner's link. The tile to be added back therefore stays in the tile macro until
+it has been added, and the link cannot block the ``MOVE``. The group histograms
+are cleared when a partition leaves reset, at each switch between search and
+grouping, and at the start of each image. Each step takes one symbol a cycle.
+Grouping has no throughput target.
+
+Code builder
+------------
+
+A ``BUILD`` packet goes to all partitions. Each partition, once idle, builds the
+code lengths of its groups, lowest first. An empty group (all five totals 0)
+gives its group word with the empty flag and nothing else. Any other group gives
+its group word and 136 length words in alphabet order, as laid out in the
+interface specification. For each alphabet, with ``N = N_a`` and ``h(s)`` the
+count of symbol ``s``:
+
+1. If ``N = 0``, all lengths of the alphabet are 0.
+2. Each symbol with ``h(s) > 0`` gets ``len = min(15, max(1, (d + 63) >> 6))``
+   with ``d = L(N) - L(h(s))``. Unused symbols get 0.
+3. ``K`` is the sum of ``2^(15 - len)`` over the used symbols.
+4. While ``K > 2^15``, the used symbols are scanned in ascending order. Each
+   with ``len < 15`` gets ``len + 1`` and ``K`` drops by ``2^(14 - old len)``.
+   The scan stops as soon as ``K <= 2^15``, and a new scan starts from the
+   lowest symbol if ``K`` is still over.
+5. While ``K < 2^15``, the used symbols are scanned in ascending order. Each
+   with ``len > 1`` and ``K + 2^(15 - len) <= 2^15`` gets ``len - 1`` and ``K``
+   grows by ``2^(15 - old len)``. The scan stops when ``K = 2^15``. A new scan
+   starts if ``K`` is still under and the last scan changed a length, and the
+   step ends after a scan that changes nothing.
+
+A single used symbol gets length 1. The builder reads counts through the banks
+and totals from the cost unit, and keeps the lengths of the current alphabet in
+the work area of bank ``BANKS-1``, at bin ``(BANKS-1)*512`` plus the symbol's
+index in its alphabet.
+
+Top
+---
+
+=========================  ======  ============================================
+Unit                       Clock   Function
+=========================  ======  ============================================
+``kwle_register_file``     fab     AHB-Lite slave and registers
+``kwle_control_crossing``  fab,    configuration to the core, status back, reset
+                           core    synchronizers
+``kwle_distributor``       core    NoC packets to link words, ``CONFIG`` after reset,
+                                   ``MOVE`` insertion, two link branches
+``kwle_collector``         core    partition result words to NoC result words, group
+                                   costs to the grouping controller
+``kwle_grouping``          core    seeds, minimum over the group costs, grouping
+                                   decisions, ``MOVE``
+``kwle_through_bus``       xb      write path west to east, read return east to west
+=========================  ======  ============================================
+
+The distributor forwards one link word a cycle. A ``SEARCH`` tile goes whole to
+the next partition in the order 0 to 7, tiles in input order, and the
+distributor waits for that partition. ``GROUP`` and ``BUILD`` packets go to all
+eight partitions at once, a word when all eight can take it, and a ``PROBE``
+goes to the addressed one. After a core reset each partition gets its
+``CONFIG`` word before any other word. The link is registered once in each half
+of the center channel, in a west branch and an east branch, and the distributor
+sends a word only when its registered copy of the partition's ``link_ready``
+allows it (the interface specification, section *Partition link and result
+ports*).
+
+The collector has a queue per partition deep enough for the result words in
+flight. It packs partition result words into 128-bit result words in the order
+in which they are complete, lower partition first when two complete in the same
+cycle, and keeps the order of each partition's words. Group cost words go to the
+grouping controller and not to the NoC.
+
+The grouping controller computes the first-pass seed with a sequential divider,
+takes the minimum over the ``8G`` cost words of a tile, emits the grouping
+decisions in tile order and hands the ``MOVE`` to the distributor, which
+releases the next tile once the ``MOVE`` has been sent.
+
+Through-bus
+~~~~~~~~~~~
+
+Each path of the through-bus is three two-entry slices, at the west end, the
+middle and the east end of the center channel. A slice registers data, valid
+and ready. The latency is exactly three ``xb_clk`` cycles when the path is
+empty, and each path moves one word a cycle while both ends are ready. Words
+are not lost, duplicated or reordered, except that a through-bus reset discards
+the words inside.
+
+Floorplan
+---------
+
+Partition floorplan
+~~~~~~~~~~~~~~~~~~~
+
+The partition is about 127 x 160 um. Its pin edge is the south edge, with
+``core_clk`` at the middle of it. A band about 46 um deep runs along the pin
+edge and holds the tile macro (``R0``, 8.36 x 42 um, with its halo), the link
+receiver, predictor, cross-color unit, cost unit and code builder. Above the
+band the 28 bank macros stand in seven columns of four, two banks to a column,
+with their pins on the west edge. The two macros of a bank are stacked in one
+column, the lower ``R0`` and the upper ``MX``, and their pins face one logic
+channel, where the bank's logic is placed. Each channel takes its banks'
+residual stream from the band. The partition routes on M1 to M6. The outline is
+fixed at RTL freeze from the synthesized area.
+
+Top floorplan
+~~~~~~~~~~~~~
+
+Two rows of four partitions face the center channel. The north row is placed
+``R0`` with its pins on its south edge. The south row is placed ``MX``, which
+turns its pin edge north. The center channel runs the full width of the die and
+is about 40 um wide. It holds the three through-bus stage groups, the
+distributor with its two link branches, the collector, the grouping controller,
+the register file and the crossing. Plain channels, between partitions and along
+the die edges, are at most 12 um wide, and the north one holds the port
+buffers. The die is about 555 x 375 um. The top routes on M1 to M7, and M8 and
+M9 carry power.
+
+=====  ===================================================================  =====
+Edge   Pins                                                                 Count
+=====  ===================================================================  =====
+north  NoC input and result, AHB-Lite, ``core_clk``, ``core_rst_n``,        731
+       ``fab_clk``, ``fab_rst_n``, scan
+west   ``xbw_*``, ``xb_clk``, ``xb_rst_n``                                  518
+east   ``xbe_*``                                                            516
+=====  ===================================================================  =====
+
+NoC and AHB nets run from the north pins to the center channel on M7 over the
+north-row partitions, which route only up to M6, and in the plain channels. The
+north edge gives 0.76 um per pin and the west edge 0.72 um per pin. A partition
+has 126 pins on its 127 um pin edge.
+
+Clock trees, power and scan
+---------------------------
+
+Clock trees
+~~~~~~~~~~~
+
+In the partition, ``core_clk`` enters at the middle of the pin edge and its tree
+is routed on M5. The SRAM clock pins are disconnected before clock tree
+synthesis and hung on the register tree, behind the wrappers' clock gates.
+Each bank has one clock gate for its logic. At the top, ``core_clk`` runs from
+the north pin down a trunk to the center channel and is balanced to the eight
+partition pins and the top's flops, with the partition pins ahead by the
+partitions' insertion delay. ``xb_clk`` runs from the west pin along the center
+channel and is balanced to put the three stage groups within 30 ps of their
+mean.
+
+Cells are LVT first, flops and clock buffers included. SLVT is used only where
+timing needs it and stays at or below 35% of the cells at each level. RVT is
+allowed.
+
+Power
+~~~~~
+
+The partition grid has M1 and M2 rails, M5 and M6 straps, and macro grids on M5
+over the macro columns with via arrays onto the macros' M4 rails. Its power pins
+are on M6. The top grid has M7 straps that land on the partitions' M6 and an M8
+and M9 mesh fed at the bump positions. The static IR-drop limit of 2.5% per
+rail is split into 0.5% in the partition (3.15 mV at 0.63 V) and 2.0% at the top
+(12.6 mV), because the drops of the two levels add.
+
+Scan
+~~~~
+
+The design has full scan. A partition has 24 chains (``scan_in[23:0]``,
+``scan_out[23:0]``). The top joins the chains of each partition in pairs, top
+chain ``12p + k`` running through chains ``2k`` and ``2k+1`` of partition ``p``
+(``k`` = 0 to 11), and adds 16 chains of its own on 96 to 111. The top has
+``S = 8*24/2 + 16 = 112`` chains, ``scan_in[111:0]`` and ``scan_out[111:0]``.
+A chain stays in one clock domain and holds at most 1,000 flops. No chain ends
+on the first stage of a synchronizer. Clock gates are forced on by ``scan_en``.
+
+Sizes and margins
+-----------------
+
+The figures below are derived from the plan and the kit's LEF and Liberty. They
+are estimates until the first synthesis, floorplan and power runs replace them.
+
+Partition area and outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==========================  ==============================================  ==========
+Item                        Derivation                                      Area
+==========================  ==============================================  ==========
+bank macros                 28 x 8.36 x 28 um                               6,553 um²
+tile macro                  8.36 x 42 um                                    351 um²
+all macros                                                                  6,905 um²
+logic                       26,000 cells x 0.13 um², plus 20% growth        4,056 um²
+core at 54% utilization     (6,905 + 4,056) / 0.54                          20,300 um²
+outline                     127 x 160 um                                    20,320 um²
+==========================  ==============================================  ==========
+
+The height is the 46 um band plus four 28 um macros (112 um), 158 um within
+160 um. Across, seven columns of 8.36 um macros take 59 um of the 127 um and
+leave about 9.8 um beside each column for its halo and logic channel.
+Utilization counts placed standard cells (taps included, fill excluded) and
+macros over the core, at the routed database, and is held between 52% and 56%.
+
+Die
+~~~
+
+Across, four partitions and five plain channels of 9.4 um give 4 x 127 + 5 x
+9.4 = 555 um. Down, two partition rows, the 40 um center channel and two edge
+channels of 7.5 um give 2 x 160 + 40 + 2 x 7.5 = 375 um. The die is about 0.21
+mm². The top's logic, about 16,000 cells or 2,500 um² with growth, takes about
+11% of the center channel's 22,200 um².
+
+Bank pipeline timing
+~~~~~~~~~~~~~~~~~~~~
+
+The budget uses the 943 ps period and the 28 ps setup uncertainty. The macro's
+typical view gives 218 ps clock-to-output and 50 ps setup, which the 10% derate
+makes 240 ps and 55 ps. An LVT flop at SS has about 90 ps clock-to-output and
+15 ps setup. The time left is for logic and wire before the 5% OCV derate.
+
+=====================================================  ===================  ==========
+Path                                                   Derivation           Left
+=====================================================  ===================  ==========
+S2 flops to the macro's read address and enable        943 - 28 - 90 - 55   770 ps
+macro read data to the S3 word register                943 - 28 - 240 - 15  660 ps
+S3 word register through S4 to the macro's write pins  943 - 28 - 90 - 55   770 ps
+S4 forward loop, word register to word register        943 - 28 - 90 - 15   810 ps
+=====================================================  ===================  ==========
+
+S4 holds the 3:1 word select with flopped selects, one 16-bit incrementer and
+decrementer with saturation, and the lane insert. The macro clocks pass through
+the wrappers' clock gates, and clock tree synthesis balances the macro clock
+pins with the flops. Hold at the FF corner against the macro's 50 ps hold time
+is fixed with delay cells on the macro inputs.
+
+Center channel
+~~~~~~~~~~~~~~
+
+The through-bus has 516 wires (two paths of 256 data bits, valid and ready),
+running west to east. Over 40 um the horizontal layers give 833 tracks on M4
+(0.048 um pitch) and 625 on M6 (0.064 um pitch), 1,458 in all. The through-bus
+takes 35% of them. If the four partitions of one half have private link and
+result wires (38 and 37 each), the worst cross-section carries 516 + 4 x 75 =
+816 wires, 56% of the M4 and M6 tracks, and M2 is left for local wiring.
+
+Power estimate
+~~~~~~~~~~~~~~
+
+Each macro clock edge costs 1.345 pJ in the kit's Liberty. With both clocks
+running each cycle a 64x64 macro draws 4 x 1.345 pJ x 1.06 GHz = 5.7 mW, and
+the IR check adds the specification's 1.6 mW per macro. In a search pass a bank
+reads and writes one of its two macros a cycle, and the wrapper gates the
+clocks of the other. A bank macro then averages 2.85 + 1.6 = 4.45 mW, and the
+tile macro, clocked at most once a cycle, the same. The 29 macros of a partition
+draw about 129 mW. With the logic at about 40 mW a partition draws about 170 mW
+(270 mA at 0.63 V), and the block with the top about 1.5 W, or about 7 W/mm²
+over the die. The grids are sized for 3 to 5 mW per macro. The top's IR check
+needs the partitions' power, which is not yet among the top's limits, and is
+pending until it is (the design review table, R19).
+
+Scan chains
+~~~~~~~~~~~
+
+A top chain joins two partition chains, and a partition chain may hold at most
+500 flops, a partition at most 24 x 500 = 12,000 scan flops. The through-bus
+holds about 3,100 flops on ``xb_clk`` (six slices of two 256-bit entries), and
+at least four of the top's 16 chains are on ``xb_clk``. The rest are divided
+between the core and fabric domains by flop count when the chains are stitched.
+At 100 MHz a full chain of 1,000 flops shifts in 10 us.
+
+Verification
+------------
+
+The reference model (``model/kwle_model.py``) is bit-exact for the algorithms
+above and the formats of the interface specification but is not cycle-accurate.
+``model/make_cases.py`` writes the test cases in ``tests/cases/``, and
+``model/test_model.py`` holds its unit checks. The partition testbench
+(``tb/kwle_partition_tb.sv``) and the top testbench (``tb/kwle_tb.sv``) compare
+the result words with the model's and print the figures below. Assertions in
+the RTL hold the link-to-S1 offset, the write three cycles after S1 and the
+probe's free read port in all runs.
+
+=======================  ===============================  ===============
+Figure                   Testbench run                    Limit
+=======================  ===============================  ===============
+``tile_cycles``          partition ``+test=workload``     at most 3,200
+``bin_update_cycles``    partition ``+test=latency``      at most 4
+``pixels_per_kcycle``    top ``+test=workload``           at least 640
+=======================  ===============================  ===============
+
+``tile_cycles`` is the longest tile from its first link word to its last result
+word, without stalls. ``pixels_per_kcycle`` counts the tiles that complete after
+all partitions have completed their first. The design review table lists its
+cases with the run that covers each.

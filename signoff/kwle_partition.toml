@@ -1,0 +1,50 @@
+include = "signoff/kwle_partition.limits.toml"
+design = "designs/kwle_partition.json"
+
+[files]
+synth = "build/partition-orfs/results/asap7/kwle_partition/base/1_2_yosys.v"
+odb = "build/partition/final.odb"
+gds = "build/partition/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/kwle_partition.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kwle_partition.sdc"]
+
+# the partition's own port budget: the top registers the link in each half of the center channel
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_pct = [0, 60]
+output_pct = [0, 60]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0, 30]
+output_pct = [0, 30]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "build/kit/lef/fakeregfile_64x64.lef"
+lib = { typical = "build/kit/lib/NLDM/fakeregfile_64x64.lib" }
+model = ["rtl/sim/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+lef = "build/kit/lef/fakeram7_256x32.lef"
+lib = { typical = "build/kit/lib/NLDM/fakeram7_256x32.lib" }
+model = ["rtl/sim/fakeram7_256x32.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace plain flops after placement and the chains are stitched by location"
