@@ -183,12 +183,16 @@ class PartitionCase:
         The groups of the other partitions are taken as empty, so their cost is the
         empty-bin cost of every symbol and a tie goes to this partition's lower group.
         """
+        best = self.later_tile(tile, group, symbols)
+        self.move(tile, best)
+        return best
+
+    def later_tile(self, tile, group, symbols):
+        """A later-pass tile without its MOVE; returns the group that the MOVE must name."""
         start = len(self.results)
         self.group(group_header(tile, group, 0, 0), symbols)
         costs = {(w >> 24) & 63: w & 0xFFFFFF for _, _, w in self.results[start:]}
-        best = min(costs, key=lambda g: (costs[g], g))
-        self.move(tile, best)
-        return best
+        return min(costs, key=lambda g: (costs[g], g))
 
 
 def _case_lines(words):
@@ -279,6 +283,50 @@ def reset_case():
     image = make_image([["smooth", "noise"], ["texture", "antidiagonal"]], 31)
     case = PartitionCase()
     case.search(image_tile(image, 1, 1))
+    return case
+
+
+def images_case():
+    rng = random.Random(61)
+    first = symbol_tile(rng, 0, 20, 0.3)
+    second = symbol_tile(rng, 0, 24, 0.3)
+    other = symbol_tile(rng, 1, 18, 0.25)
+    case = PartitionCase()
+
+    # first image
+    case.group(group_header(0, 0, 1, 1), first)
+    case.group(group_header(1, 1, 1, 0), second)
+    if case.later_pass(1, 1, second) != 0:
+        raise ValueError("images: the later-pass tile must join group 0")
+    case.build()
+
+    # second image, seeded into the group that the first image left full
+    case.group(group_header(0, 0, 1, 1), other)
+    case.build()
+    return case
+
+
+def saturation_case():
+    tiles = 257
+    green, red, blue, alpha = 0x5A, 0xA5, 0x3C, 0xC3
+    symbols = [literal(green, red, blue, alpha)] * model.MAX_SYMBOL_WORDS
+    offsets = [green] + [model.ALPHABET_OFFSETS[a] + v for a, v in ((1, red), (2, blue), (3, alpha))]
+    case = PartitionCase()
+    for tile in range(tiles):
+        case.group(group_header(tile, 0, 1, int(tile == 0)), symbols)
+
+    # the probe goes ahead of the MOVE, which would restore a wrongly decremented bin
+    best = case.later_tile(0, 0, symbols)
+    case.probe(*model.group_location(0, green))
+    case.move(0, best)
+    for offset in offsets:
+        case.probe(*model.group_location(0, offset))
+    case.build()
+
+    probes = [d & 0xFFFF for k, _, d in case.results if k == model.RESULT_PROBE]
+    costs = [d & 0xFFFFFF for k, _, d in case.results if k == model.RESULT_COST]
+    if best != 0 or costs[0] != 0 or probes != [model.COUNT_LIMIT] * 5:
+        raise ValueError("saturation: group 0 is not saturated as intended")
     return case
 
 
@@ -394,6 +442,8 @@ def generate(root):
     summary["partition/neighbours"] = write_partition_case(partition_folder, "neighbours", neighbours_case())
     summary["partition/latency"] = write_partition_case(partition_folder, "latency", latency_case())
     summary["partition/reset"] = write_partition_case(partition_folder, "reset", reset_case())
+    summary["partition/images"] = write_partition_case(partition_folder, "images", images_case())
+    summary["partition/saturation"] = write_partition_case(partition_folder, "saturation", saturation_case())
     summary["top/workload"] = write_top_case(top_folder, "workload", workload_case())
     summary["top/grouping"] = write_top_case(top_folder, "grouping", grouping_case())
     summary["top/probe"] = write_top_case(top_folder, "probe", probe_case())

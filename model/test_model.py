@@ -211,6 +211,33 @@ def test_saturated_bins_and_totals():
     assert partition.count(4, 0x10) == 0 and partition.totals[4] == [0] * 5
 
 
+def _replay(link):
+    partition = model.Partition(make_cases.CASE_BANKS)
+    results = []
+    for kind, last, data in link:
+        results += partition.take(kind, last, data)
+    return results
+
+
+def test_second_image_differs_without_clear():
+    case = make_cases.images_case()
+    starts = [n for n, (kind, _, data) in enumerate(case.link)
+              if kind == model.LINK_HEADER and data >> 28 == model.COMMAND_GROUP and (data >> 23) & 1]
+    assert len(starts) == 2
+    assert _replay(case.link) == case.results
+    first_image = len(_replay(case.link[:starts[1]]))
+
+    # second image taken with the first image's counts and totals kept
+    kept = list(case.link)
+    kind, last, data = kept[starts[1]]
+    kept[starts[1]] = (kind, last, data & ~(1 << 23))
+    stale = _replay(kept)
+    assert stale[:first_image] == case.results[:first_image]
+    group_words = 1 + model.LENGTH_WORDS
+    expected = case.results[first_image:first_image + group_words]
+    assert stale[first_image:first_image + group_words] != expected, "group 0 lengths do not depend on the clear"
+
+
 def test_top_framing_and_drop():
     case = make_cases.TopCase([(model.REGISTER_CONTROL, 1)])
     image = make_cases.make_image([["smooth"]], 1)
