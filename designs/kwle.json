@@ -81,9 +81,10 @@
       "+test=workload",
       "+test=grouping",
       "+test=resets +seed=1",
+      "+test=resets +seed=2",
       "+test=ahb",
       "+test=xbus",
-      "+test=backpressure",
+      "+test=backpressure +seed=4",
       "+test=probe"
     ]
   },

@@ -48,6 +48,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
+      "+test=workload +stalls +seed=3 +ready_lag=4",
       "+test=latency",
       "+test=neighbours",
       "+test=group",
