@@ -48,10 +48,13 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
+      "+test=workload +back_to_back",
       "+test=workload +stalls +seed=3 +ready_lag=4",
       "+test=latency",
       "+test=neighbours",
       "+test=group",
+      "+test=images",
+      "+test=saturation",
       "+test=reset +seed=1",
       "+test=reset +seed=2"
     ]

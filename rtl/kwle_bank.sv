@@ -413,7 +413,8 @@ module kwle_bank
     if (!rst_n) begin
       check_valid <= 3'b0;
       check_probe <= '0;
-    end else begin
+    end else if (rst_n) begin
+      // the reset is unknown while it travels down the reset pipeline in a four-state run
       check_valid <= {check_valid[1:0], s1_writes};
       check_macro <= {check_macro[1:0], s1_macro};
       check_word[0] <= s1_word;

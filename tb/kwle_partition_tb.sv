@@ -9,7 +9,7 @@ module kwle_partition_tb;
   localparam int RESET_SETTLE = 4;
   localparam int RESET_HOLD = 4;
   localparam int RESULT_IN_FLIGHT = 4;
-  localparam int MAX_WORDS = 32768;
+  localparam int MAX_WORDS = 81920;
   localparam int MAX_REPORTS = 8;
   localparam int INPUT_DELAY_PS = 60;
   localparam logic [39:0] NO_WORD = 40'hff_ffff_ffff;
@@ -71,6 +71,7 @@ module kwle_partition_tb;
   int unsigned seed = 1;
   int ready_lag = 2;
   bit result_stalls = 1'b0;
+  bit back_to_back = 1'b0;
   real period_ns = 0.943;
   int period_ps;
   longint watchdog_cycles = 400000;
@@ -258,6 +259,10 @@ module kwle_partition_tb;
     word = link_words[index];
     previous = index > 0 ? link_words[index - 1] : NO_WORD;
     if (!ready_view())
+      return 1'b0;
+
+    // a tile is timed from an idle partition unless tiles are sent back to back
+    if (!back_to_back && word[39:36] == 4'(LINK_HEADER) && word[31:28] == COMMAND_SEARCH && tile_start.size() != 0)
       return 1'b0;
     if (word[39:36] == 4'(LINK_HEADER) && later_tiles_sent > cost_sets_received)
       return 1'b0;
@@ -534,6 +539,8 @@ module kwle_partition_tb;
     void'($value$plusargs("ready_lag=%d", ready_lag));
     if ($test$plusargs("stalls"))
       result_stalls = 1'b1;
+    if ($test$plusargs("back_to_back"))
+      back_to_back = 1'b1;
     random_state = 32'h9e37_79b9 ^ (seed * 32'h85eb_ca6b);
     if (random_state == 0)
       random_state = 1;
@@ -552,6 +559,8 @@ module kwle_partition_tb;
         run_stream("search");
         if (tiles_measured == 0)
           fail("no search tile completed");
+        else if (back_to_back)
+          $display("FIGURE queued_tile_cycles %0d", tile_cycles_max);
         else if (!result_stalls)
           $display("FIGURE tile_cycles %0d", tile_cycles_max);
       end
@@ -566,6 +575,14 @@ module kwle_partition_tb;
       "group": begin
         watchdog_cycles = 400000;
         run_stream("group");
+      end
+      "images": begin
+        watchdog_cycles = 200000;
+        run_stream("images");
+      end
+      "saturation": begin
+        watchdog_cycles = 1000000;
+        run_stream("saturation");
       end
       "reset": begin
         watchdog_cycles = 40000;

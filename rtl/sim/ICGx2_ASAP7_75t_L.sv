@@ -5,14 +5,14 @@ module ICGx2_ASAP7_75t_L (
   output logic GCLK
 );
 
-  logic enable_latched;
+  logic enable_sampled;
 
-  always_latch begin
-    if (!CLK) begin
-      enable_latched = ENA | SE;
-    end
+  // the cell's latch is open while CLK is low and the enable comes from
+  // registers on the rising edge, so sampling it on the falling edge is the same
+  always @(negedge CLK) begin
+    enable_sampled <= ENA | SE;
   end
 
-  assign GCLK = CLK & enable_latched;
+  assign GCLK = CLK & enable_sampled;
 
 endmodule
