@@ -486,8 +486,8 @@ module kwle_partition_control
   assign scan_start = (state == SEARCH_DRAIN_WAIT) && (state_cycles >= 7'(SEARCH_DRAIN)) && !banks_busy;
   assign scan_second_pass = second_pass;
 
-  // the measured case: first symbol word of a first-pass tile, taken by its owner while idle
-  assign measure_symbol = (state == GROUP_STORE) && word_valid && is_symbol && (stored_words == 9'd0) && owner && first_pass;
+  // the measured case: a first-pass tile of one symbol word, taken by its owner while idle
+  assign measure_symbol = (state == GROUP_STORE) && word_valid && word_last && is_symbol && (stored_words == 9'd0) && owner && first_pass;
 
   logic [4:0] probe_used;
 
