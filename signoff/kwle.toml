@@ -19,6 +19,14 @@ name = "shift"
 sdc = ["constraints/kwle.sdc"]
 
 # views of the placed, unrouted partition: estimates until the routed partition replaces them
+# the flow reads the reduced kit; signoff reads the same files
+[platform]
+lef = ["build/kit/lef/asap7_tech_1x_201209.lef", "build/kit/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+       "build/kit/lef/asap7sc7p5t_28_R_1x_220121a.lef", "build/kit/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
+       "build/kit/lef/asap7sc7p5t_28_SRAM_1x_220121a.lef"]
+gds = ["build/kit/gds/asap7sc7p5t_28_L_220121a.gds", "build/kit/gds/asap7sc7p5t_28_R_220121a.gds",
+       "build/kit/gds/asap7sc7p5t_28_SL_220121a.gds", "build/kit/gds/asap7sc7p5t_28_SRAM_220121a.gds"]
+
 [[macro]]
 name = "kwle_partition"
 lef = "$abstract/kwle_partition.lef"

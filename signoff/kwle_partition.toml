@@ -6,6 +6,7 @@ synth = "build/partition-orfs/results/asap7/kwle_partition/base/1_2_yosys.v"
 odb = "build/partition/final.odb"
 gds = "build/partition/final.gds"
 
+# one SDC for both modes; it reads SIGNOFF_MODE (func when unset, as in the flow)
 [[mode]]
 name = "func"
 sdc = ["constraints/kwle_partition.sdc"]
@@ -31,6 +32,14 @@ output_pct = [0, 30]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
+# the flow reads the reduced kit; signoff should read the same files
+[platform]
+lef = ["build/kit/lef/asap7_tech_1x_201209.lef", "build/kit/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+       "build/kit/lef/asap7sc7p5t_28_R_1x_220121a.lef", "build/kit/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
+       "build/kit/lef/asap7sc7p5t_28_SRAM_1x_220121a.lef"]
+gds = ["build/kit/gds/asap7sc7p5t_28_L_220121a.gds", "build/kit/gds/asap7sc7p5t_28_R_220121a.gds",
+       "build/kit/gds/asap7sc7p5t_28_SL_220121a.gds", "build/kit/gds/asap7sc7p5t_28_SRAM_220121a.gds"]
+
 [[macro]]
 name = "fakeregfile_64x64"
 lef = "build/kit/lef/fakeregfile_64x64.lef"
@@ -47,4 +56,4 @@ model = ["rtl/sim/fakeram7_256x32.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace plain flops after placement and the chains are stitched by location"
+reason = "scan flops replace plain flops after the power grid and the chains are stitched by location"

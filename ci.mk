@@ -1,0 +1,27 @@
+# checks of every landing
+# Each signoff run gets its own folder, since a run empties the folder that it writes.
+CI := build/ci
+
+.PHONY: ci ci-model ci-function-partition ci-function-top ci-kit ci-flow-partition ci-early-partition ci-early-top
+
+ci: ci-model ci-function-partition ci-function-top ci-kit ci-flow-partition ci-early-partition ci-early-top
+	@echo "ci: every check passed"
+
+ci-model:
+	$(PYTHON) model/test_model.py
+
+ci-function-partition:
+	signoff run signoff/kwle_partition.toml --only lock,design,bench --out $(CI)/partition-function
+
+ci-function-top:
+	signoff run signoff/kwle.toml --only lock,design,bench --out $(CI)/top-function
+
+ci-kit: check-kit
+
+ci-flow-partition: check-partition
+
+ci-early-partition: $(PARTITION)/place.odb
+	signoff run signoff/kwle_partition.toml --early $< --out $(CI)/partition-early
+
+ci-early-top: $(TOP_EARLY_INPUT)
+	signoff run signoff/kwle.toml --early $< --out $(CI)/top-early

@@ -1,0 +1,90 @@
+source /opt/signoff/sdc.tcl
+
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+set shift [expr {$mode eq "shift"}]
+
+# clocks
+set core_period [expr {$shift ? 10000.0 : 943.0}]
+set fab_period [expr {$shift ? 10000.0 : 2500.0}]
+set xb_period [expr {$shift ? 10000.0 : 1000.0}]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name fab_clk -period $fab_period [get_ports fab_clk]
+create_clock -name xb_clk -period $xb_period [get_ports xb_clk]
+set_clock_uncertainty -setup 28 [get_clocks core_clk]
+set_clock_uncertainty -setup 75 [get_clocks fab_clk]
+set_clock_uncertainty -setup 30 [get_clocks xb_clk]
+set_clock_uncertainty -hold 8 [get_clocks {core_clk fab_clk xb_clk}]
+
+# scan enable
+# scan_en selects the scan input of every flop and opens every clock gate, so each mode holds it at its own value.
+set_case_analysis $shift [get_ports scan_en]
+
+# port electrical environment
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# control crossing between fabric and core
+# The configuration and status words are held in registers until the synchronized toggle is seen on the
+# other side, so these paths need only arrive within one period of the faster clock.
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks fab_clk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_clocks fab_clk]
+# the crossing's receiving flops are synchronizer stages, which have no hold relation to the sending clock
+set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
+
+# asynchronous resets
+# core_rst_n and xb_rst_n are asserted and released at any time and enter a two-stage synchronizer,
+# so only a bound on the wire to the first stage is kept.
+set async_resets [get_ports {core_rst_n xb_rst_n}]
+set_input_delay 0 -clock core_clk [get_ports core_rst_n]
+set_input_delay 0 -clock xb_clk [get_ports xb_rst_n]
+set_max_delay -ignore_clock_latency [expr {0.5 * $core_period}] -from $async_resets
+# the synchronizer's first stage has no hold relation to an asynchronous input
+set_false_path -hold -from $async_resets
+
+# noc ports
+set core_outside [at_mean_arrival core_clk]
+set noc_inputs [get_ports {noc_in_valid noc_in_data[*] noc_out_ready}]
+set noc_outputs [get_ports {noc_in_ready noc_out_valid noc_out_data[*]}]
+set_input_delay {*}$core_outside -max [expr {$shift ? 0.3 * $core_period : 380}] $noc_inputs
+set_input_delay {*}$core_outside -min 0 $noc_inputs
+set_output_delay {*}$core_outside -max [expr {$shift ? 0.3 * $core_period : 420}] $noc_outputs
+set_output_delay {*}$core_outside -min 0 $noc_outputs
+
+# scan ports
+set scan_inputs [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+set_input_delay {*}$core_outside -max [expr {0.3 * $core_period}] $scan_inputs
+set_input_delay {*}$core_outside -min 0 $scan_inputs
+set_output_delay {*}$core_outside -max [expr {0.3 * $core_period}] $scan_outputs
+set_output_delay {*}$core_outside -min 0 $scan_outputs
+
+# ahb-lite ports and the fabric reset, which is released synchronously to fab_clk
+set fab_outside [at_mean_arrival fab_clk]
+set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*]
+  ahb_hmastlock ahb_hwdata[*] ahb_hready}]
+set ahb_outputs [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
+set_input_delay {*}$fab_outside -max [expr {$shift ? 0.3 * $fab_period : 1000}] $ahb_inputs
+set_input_delay {*}$fab_outside -min 0 $ahb_inputs
+set_output_delay {*}$fab_outside -max [expr {$shift ? 0.3 * $fab_period : 1000}] $ahb_outputs
+set_output_delay {*}$fab_outside -min 0 $ahb_outputs
+set_input_delay {*}$fab_outside -max [expr {0.3 * $fab_period}] [get_ports fab_rst_n]
+set_input_delay {*}$fab_outside -min 0 [get_ports fab_rst_n]
+
+# through-bus ports
+set xb_outside [at_mean_arrival xb_clk]
+set xb_inputs [get_ports {xbw_wr_valid xbw_wr_data[*] xbw_rd_ready xbe_wr_ready xbe_rd_valid xbe_rd_data[*]}]
+set xb_outputs [get_ports {xbw_wr_ready xbw_rd_valid xbw_rd_data[*] xbe_wr_valid xbe_wr_data[*] xbe_rd_ready}]
+set_input_delay {*}$xb_outside -max [expr {$shift ? 0.3 * $xb_period : 500}] $xb_inputs
+set_input_delay {*}$xb_outside -min 0 $xb_inputs
+set_output_delay {*}$xb_outside -max [expr {$shift ? 0.3 * $xb_period : 500}] $xb_outputs
+set_output_delay {*}$xb_outside -min 0 $xb_outputs
