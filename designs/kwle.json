@@ -85,7 +85,9 @@
       "+test=ahb",
       "+test=xbus",
       "+test=backpressure +seed=4",
-      "+test=probe"
+      "+test=probe",
+      "+test=clusters",
+      "+test=spread"
     ]
   },
   "spec": "doc/specification.rst",

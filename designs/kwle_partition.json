@@ -55,6 +55,7 @@
       "+test=group",
       "+test=images",
       "+test=saturation",
+      "+test=banks",
       "+test=reset +seed=1",
       "+test=reset +seed=2"
     ]

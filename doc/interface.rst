@@ -40,7 +40,10 @@ The three clocks are asynchronous to one another. The minimum length of each
 reset, and what each reset clears on its own, are given in the specification
 under *Resets*. While the logic behind an interface is in reset or still
 clearing, that interface holds its ready low (the AHB slave answers as
-described under *AHB-Lite*).
+described under *AHB-Lite*). ``noc_in_ready`` falls at most 4 ``core_clk``
+cycles after ``core_rst_n`` falls, and the through-bus input readies at most 3
+``xb_clk`` cycles after ``xb_rst_n`` falls, because each reset passes a
+two-stage synchronizer ahead of a registered ready.
 
 NoC input
 ---------
@@ -56,7 +59,8 @@ NoC input
      - beat valid
    * - ``noc_in_ready``
      - out
-     - beat accepted on a rising edge of ``core_clk`` with ``noc_in_valid``
+     - beat accepted on a rising edge of ``core_clk`` with ``noc_in_valid``;
+       falls for one cycle after each accepted beat
    * - ``noc_in_data[255:0]``
      - in
      - beat, eight 32-bit words
@@ -112,10 +116,18 @@ follow in ``ceil(D/8)`` beats, data word ``j`` in word ``j mod 8`` of beat
      - 0
      - none; word 0 is sent as a ``PROBE`` link word
 
-Search tiles are handed to partitions 0 to 7 in turn, each tile in input order
-to the next partition in that order, and the distributor waits for that
-partition. A packet with any other command or target, or a ``D`` outside the
-range given, is dropped whole and counted in ``STATUS.dropped``.
+The input takes a beat at most every other cycle, which is enough because the
+distributor forwards one link word a cycle. ``CONTROL.enable`` gates only
+header beats, so a packet whose header has been taken is always taken whole.
+
+Search tiles are handed to partitions 0 to 7 in turn, starting at partition 0
+after a core reset, each tile in input order to the next partition in that
+order, and the distributor waits for that partition. A ``GROUP`` packet of a
+later merge pass holds back every following packet until its ``MOVE`` has been
+sent. A packet with any other command or target, or a ``D`` outside the range
+given, is dropped and counted in ``STATUS.dropped``. A dropped packet is its
+header beat, the kind beat if the command is ``GROUP``, and ``ceil(D/8)`` data
+beats.
 
 Command word
 ~~~~~~~~~~~~
@@ -143,13 +155,13 @@ Command word
      - tile index ``t`` within the image
    * - ``GROUP``
      - 21:16
-     - current group of the tile (later passes); filled in by the block in the first pass
+     - current group of the tile in later passes; 0 in the first pass, where the block fills in the seed
    * - ``GROUP``
      - 22
      - first merge pass
    * - ``GROUP``
      - 23
-     - first tile of an image (all group histograms are cleared before it)
+     - first tile of an image, set only on the first tile of the first merge pass (all group histograms are cleared before it)
    * - ``MOVE`` (3)
      - 15:0, 21:16
      - tile index and the group that the tile joins (made by the block, never accepted on the input)
@@ -173,7 +185,9 @@ pixels outside the image are zero and are not used.
 
 A literal symbol word has the pixel layout: green, red, blue and alpha literals.
 A backward-reference symbol word holds the length prefix (0 to 23) in bits 7:0
-and the distance prefix (0 to 39) in bits 15:8. Other bits are zero.
+and the distance prefix (0 to 39) in bits 15:8. Other bits are zero. A symbol
+word with a length prefix of 24 or more, a distance prefix of 40 or more, or a
+nonzero bit outside these fields gives undefined results.
 
 NoC result
 ----------
@@ -204,7 +218,7 @@ Every result word has the same frame:
    * - 127:124
      - type: 1 search result, 2 grouping decision, 3 code lengths, 4 probe
    * - 123:120
-     - partition index
+     - partition index; for a grouping decision the owner of the chosen group (``g div G``), in every pass
    * - 119:96
      - tag
    * - 95:0
@@ -235,12 +249,22 @@ an 8-bit two's complement value. A length word holds eight 4-bit code lengths,
 symbol ``8k+i`` of the group in bits ``4i+3:4i`` of length word ``k``. The 136
 length words of a group cover its 1,088 symbols in the order green (280), red
 (256), blue (256), alpha (256), distance (40). Code-length result word ``n``
-of a group carries length words ``3n``, ``3n+1`` and ``3n+2``. An empty group
-gives one code-length result word with tag bit 23 set and a zero payload.
+of a group carries length word ``3n`` in ``[95:64]``, ``3n+1`` in ``[63:32]``
+and ``3n+2`` in ``[31:0]``. A non-empty group gives 46 code-length result words
+(``n`` = 0 to 45), and the last has zero in ``[63:0]``. An empty group gives one
+code-length result word with tag bit 23 set, word index 0 and a zero payload.
 
-Results leave in the order in which they are complete in the collector. Two
-partitions that complete a result word in the same cycle are served lower
-partition first. The result words of one partition keep their order.
+A probe result echoes the 10-bit bin as sent. In grouping mode bin bit 9 is
+ignored for the read. A probe of a bank at or above ``BANKS`` returns 0, and a
+probe of bank ``BANKS-1`` after a ``BUILD`` returns an unspecified count.
+
+The collector serves one partition at a time, in the order 0 to 7, and takes a
+partition's result whole before it moves on, so the words of two results never
+interleave and the result words of one partition keep their order. A partition
+with a result waiting is served within about 64 cycles while the output is not
+stalled. A grouping decision is sent only when no partition result word is
+waiting. During ``BUILD`` the partitions' code lengths leave one partition
+after another.
 
 AHB-Lite
 --------
@@ -283,7 +307,7 @@ Only ``haddr[11:0]`` is decoded; the upper bits are ignored.
      - ``CONTROL``
      - RW
      - 0
-     - bit 0 ``enable``: the NoC input accepts packets only while set
+     - bit 0 ``enable``: the NoC input accepts header beats only while set
    * - 0x008
      - ``TILES``
      - RW
@@ -293,7 +317,7 @@ Only ``haddr[11:0]`` is decoded; the upper bits are ignored.
      - ``COMMIT``
      - WO
      - 0
-     - writing 1 to bit 0 sends ``CONTROL`` and ``TILES`` to the core; reads as zero
+     - writing 1 to bit 0 sends ``CONTROL`` and ``TILES`` to the core (below); reads as zero
    * - 0x010
      - ``STATUS``
      - RO
@@ -305,10 +329,19 @@ Only ``haddr[11:0]`` is decoded; the upper bits are ignored.
      - 
      - bits 3:0 ``BANKS``, bits 11:8 groups per partition ``G``
 
-The core uses the committed values, which it keeps through a fabric reset. After
-a core reset it asks for them again and holds ``noc_in_ready`` low until it has
-them. ``STATUS`` is sampled from the core domain and may lag by a few fabric
-cycles.
+The core uses the committed values, which it keeps through a fabric reset. A
+``COMMIT`` written while an earlier transfer is still in progress waits for it,
+and the wait survives a core reset. A ``COMMIT`` whose transfer has started
+takes effect even if ``fab_rst_n`` cuts the transfer. A ``COMMIT`` still waiting
+when ``fab_rst_n`` is asserted is lost, together with the register values.
+After a core reset the core asks for the committed values again and holds
+``noc_in_ready`` low until it has them and has sent each partition its
+``CONFIG`` word.
+
+The ``STATUS`` counts are copied from the core domain as a snapshot under a
+toggle handshake and lag the core by about 5 ``fab_clk`` cycles. They read 0
+while the core is in reset. ``dropped`` and the search result count wrap at
+their width.
 
 Through-bus
 -----------
@@ -330,10 +363,9 @@ Through-bus
 Each path is a valid/ready channel through exactly three register stages. A
 word accepted at the input edge is valid at the output three ``xb_clk`` cycles
 later when the path is empty, and each path moves one word a cycle while both
-ends are ready. Words are never lost, duplicated or reordered. ``xb_rst_n`` is
-synchronized at each stage group, so it empties both paths and holds both input
-readies low from when it reaches the stages until they leave it, as the
-specification gives under *Resets*.
+ends are ready. Words are never lost, duplicated or reordered. ``xb_rst_n``
+empties both paths and holds both input readies low from when it reaches the
+stages until they leave it, as the specification gives under *Resets*.
 
 Scan
 ----
@@ -389,6 +421,16 @@ up to two cycles, and the receiver takes every word that it is sent. After
 lowering ``link_ready`` the partition still takes up to four words, and after
 lowering ``result_ready`` the top still takes up to four result words.
 
+``link_ready`` is high while the partition accepts words and at most one word
+waits in its link queue. It is low during the search passes, during every bank
+clear (about 64 cycles after each search result), during the ``MOVE`` add and
+during ``BUILD``. It is high while a grouping tile drains and its costs are
+computed. ``PROBE`` and ``CONFIG`` words bypass the queue and are taken in any
+state, so a probe reaches an idle bank while later words wait. A ``BORDER``,
+``PIXEL``, ``LITERAL`` or ``REFERENCE`` word that arrives while the partition
+is idle is dropped. A probe result word is never put between the words of a
+longer result.
+
 .. list-table:: Link word kinds
    :header-rows: 1
 
@@ -423,7 +465,9 @@ lowering ``result_ready`` the top still takes up to four result words.
 A ``CONFIG`` word is sent to each partition by the block after every core reset
 and before any other word. A ``BUILD`` header is a packet of one word. A
 ``MOVE`` header is a packet of one word sent only to the partition that owns
-the group, ahead of the next tile.
+the group, ahead of the next tile. The partition adds the tile held in its tile
+buffer, and the tile index of the ``MOVE`` is not checked. A ``MOVE`` for a
+group that the partition does not own is an error with undefined results.
 
 .. list-table:: Result word kinds
    :header-rows: 1
@@ -466,8 +510,11 @@ registered at the following edge):
    * - a ``GROUP`` packet of one symbol word, in the first merge pass, taken by
        the group's owner while idle: the first symbol's update is in stage S1
      - ``c + 6``, where ``c`` is the cycle of the symbol word
-   * - a ``PROBE`` word: the macro read edge (end of that cycle)
-     - ``p + 2``, where ``p`` is the cycle of the probe word
+   * - a ``PROBE`` word: the probe is in the bank's S1, one cycle after the word,
+       since the pin register delays it
+     - ``p + 1``, where ``p`` is the cycle of the probe word
+   * - a ``PROBE`` word: the macro read edge (end of the cycle after its S1)
+     - ``p + 2``
    * - an update in S1 in cycle ``s``: the bin write edge (end of that cycle)
      - ``s + 3``
 

@@ -86,57 +86,70 @@ logic is in reset, which lets the synchronous reset reach gated flops.
 - ``fab_rst_n`` is released synchronously to ``fab_clk``, as AHB ``HRESETn``
   is. The register file uses it directly, and an AHB transfer in the first cycle
   after the release is taken.
-- ``xb_rst_n`` may be asserted and released at any time. It passes through a
-  two-stage synchronizer on ``xb_clk`` and is registered once at each of the
-  three stage groups of the through-bus.
+- ``xb_rst_n`` may be asserted and released at any time. It passes through one
+  two-stage synchronizer on ``xb_clk``, whose output resets the six slices of
+  the through-bus directly, with no further register.
 - For the control crossing, ``core_rst_n`` is also synchronized into
-  ``fab_clk`` and ``fab_rst_n`` into ``core_clk``, each by a two-stage
-  synchronizer.
+  ``fab_clk`` by a two-stage synchronizer. ``fab_rst_n`` is registered once on
+  ``fab_clk`` and that register is synchronized into ``core_clk`` by a
+  two-stage synchronizer. Neither view is cleared by the reset of its own
+  domain, so an AHB access in the first cycle after ``fab_rst_n`` rises sees
+  the true state of the core.
 
 No port accepts a transfer while the logic behind it is in reset or still
 clearing. ``noc_in_ready``, ``link_ready`` and the through-bus input readies are
 held low, and the AHB slave answers as described in the interface
-specification.
+specification, which also gives how soon each ready falls.
 
 Reset of one domain
 ~~~~~~~~~~~~~~~~~~~
 
 ``core_rst_n`` alone returns the partitions and the top's core logic to their
 reset state. Tiles, results, group histograms and the ``STATUS`` counts are
-lost. After the release the partitions clear their banks, the distributor sends
-each partition its ``CONFIG`` word, and the core asks the fabric side for the
-configuration. ``noc_in_ready`` stays low until the core has the configuration
-and the partitions are ready. While the core is in reset, ``STATUS`` bit 0 is
-set and an AHB write gets the ERROR response. The register file and the
-through-bus are not affected.
+lost, and the search round-robin starts again at partition 0. After the release
+the partitions clear their banks, the distributor sends each partition its
+``CONFIG`` word, and the core asks the fabric side for the configuration.
+``noc_in_ready`` stays low until the core has the configuration, the
+``CONFIG`` words have been sent and the partitions are ready. While the core is
+in reset, ``STATUS`` reads 0 apart from bit 0, which is set, and an AHB write
+gets the ERROR response. The register file and the through-bus are not
+affected.
 
-``fab_rst_n`` alone returns the register file to its reset values and drops a
-pending commit. The core keeps its configuration and its traffic runs on. The
-through-bus is not affected.
+``fab_rst_n`` alone returns the register file to its reset values. The core
+keeps its configuration and its traffic runs on. The through-bus is not
+affected.
 
 ``xb_rst_n`` alone empties both through-bus paths and discards the words in
 them. The input readies are low from the cycle in which the reset reaches the
 stages until the stages leave it. The core and fabric domains are not affected.
 
 The control crossing moves ``CONTROL`` and ``TILES`` from the fabric domain to
-the core under a toggle handshake. A commit, or a request from the core, loads a
-holding copy in the fabric domain from the two registers and toggles the
-request. The core takes the holding copy when it sees the request change and
-toggles the acknowledge. The request, the acknowledge and the core's last-seen
-request are reset together by either reset. The holding copy has no reset. It
-is loaded only when a new request starts, and the core's first request after
-power-up loads it before it is used.
+the core under a toggle handshake. A transfer starts by toggling the request in
+the fabric domain. The core takes the holding copy when it sees the request
+change and toggles its last-seen request, which returns as the acknowledge. The
+request, the acknowledge, the last-seen request and the synchronizers between
+them reset together from ``fab_rst_n`` or from the synchronized core reset.
 
-Because the two sides of the crossing take a reset a few cycles apart, a fabric
-reset alone can make the core see a request change that no commit made. The core
-then takes the holding copy again, and since ``fab_rst_n`` does not touch the
-holding copy, it gets the values that it already has. A commit in flight when
-``fab_rst_n`` is asserted is either completed or dropped whole, and the core
-does not hold a mix of old and new values. After its own reset the core raises
-a request line to the fabric side, held until it is answered, and keeps
-``noc_in_ready`` low until the configuration has arrived. If the fabric domain
-is in reset at that time, the request is answered after the fabric reset ends,
-with the register file's values.
+The holding copy in the fabric domain is loaded from the two registers only
+when a transfer starts with a ``COMMIT``. A transfer started for any other
+reason sends the holding copy as it is. ``fab_rst_n`` alone does not clear the
+holding copy, which is cleared only while both resets are seen together, as at
+power-up. A fabric reset alone therefore never changes the core's
+configuration. Because the two sides of the crossing take a reset a few cycles
+apart, a fabric reset can make the core see a request change that no commit
+made, and the core then takes values that it already has.
+
+The fabric side sends the holding copy once more after every fabric reset, so
+a ``COMMIT`` whose transfer the reset cut still takes effect. A ``COMMIT``
+written during a transfer waits for it in the fabric domain. After its own
+reset the core raises a request line to the fabric side, held until it is
+answered, and the fabric side answers with the holding copy, or with a waiting
+``COMMIT``. If the fabric domain is in reset at that time, the request is
+answered after the fabric reset ends. The rules seen at the registers are given
+in the interface specification, section *Registers*.
+
+The ``STATUS`` counts travel the other way as a snapshot under a second toggle
+handshake, which resets like the first.
 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
@@ -169,12 +182,13 @@ low until the clear ends.
      - 2 ``fab_clk``
    * - ``fab_rst_n``
      - core side of the control crossing
-     - first sample 1, synchronizer 2, taken 1
+     - after the ``fab_clk`` register, which follows the reset: first sample 1,
+       synchronizer 2, taken 1
      - 4 ``core_clk`` (3,772 ps)
    * - ``xb_rst_n``
-     - through-bus
-     - first sample 1, synchronizer 2, stage-group register 1, taken 1
-     - 5 ``xb_clk``
+     - through-bus slices
+     - first sample 1, synchronizer 2, taken 1
+     - 4 ``xb_clk``
    * - ``core_rst_n``
      - a partition on its own, at its pins
      - pin register 1, fanout registers 2, taken 1
@@ -182,14 +196,16 @@ low until the clear ends.
 
 The minimum length of each reset covers its longest path in its own clock.
 Four fabric cycles (10,000 ps) are 10.6 core cycles, and four core cycles
-(3,772 ps) are 1.5 fabric cycles.
+(3,772 ps) are 1.5 fabric cycles. The ``fab_clk`` register in front of the
+core-side synchronizer stays low for as long as ``fab_rst_n`` is held, one
+cycle later, so it does not lengthen the fabric reset.
 
 ================  ===========================================  ==================
 Reset             Set by                                       Minimum length
 ================  ===========================================  ==================
 ``core_rst_n``    fabric side of the control crossing          11 ``core_clk`` cycles (10,373 ps)
 ``fab_rst_n``     register file and core side of the crossing  2 ``fab_clk`` cycles (5,000 ps)
-``xb_rst_n``      through-bus stages                           5 ``xb_clk`` cycles (5,000 ps)
+``xb_rst_n``      through-bus slices                           4 ``xb_clk`` cycles (4,000 ps)
 partition         fanout inside the partition                  4 ``core_clk`` cycles
 ================  ===========================================  ==================
 
@@ -203,8 +219,8 @@ Each unit is one module.
 ==============================  ================================================
 Unit                            Function
 ==============================  ================================================
-``kwle_link_receiver``          pin registers and the buffer for words in flight, link word
-                                decode, partition index from ``CONFIG``, probe commands
+``kwle_link_receiver``          pin registers, the 8-word link queue, link word decode,
+                                partition index from ``CONFIG``, probe commands
 ``kwle_tile_buffer``            tile macro (``kwle_sram_256x32``, one word per pixel or
                                 symbol word), 256 kind flags, 49 border pixels and the
                                 previous row in flops
@@ -226,13 +242,19 @@ each gated by their enables), ``kwle_sram_256x32`` (``fakeram7_256x32``),
 ``kwle_clock_gate`` (kit ICG, test enable from ``scan_en``) and
 ``kwle_synchronizer``. The project's simulation model of
 ``fakeregfile_64x64`` returns X for a read of a word that is written on the
-same edge. A partition learns its index from the ``CONFIG`` word after reset,
-which keeps the eight copies identical.
+same edge (compared by simulation time), and its read data hold while the read
+enable is low. A partition learns its index from the ``CONFIG`` word after
+reset, which keeps the eight copies identical.
 
-Link writes have priority over pass reads at the tile macro's single port, and
-a tile is not held up on the link. The kind of each symbol word is kept in a
-flag beside the tile macro, because a backward reference read back from the
-macro cannot be told from a literal.
+Link words pass from the pin register into an 8-word queue. Once two words are
+queued, six more can still arrive (one in the pin register, one at the pins and
+four in flight), so ``link_ready`` is high only while at most one word is
+queued. Probe and ``CONFIG`` words bypass the queue. The interface specification
+gives the phases in which ``link_ready`` is low. Link writes have priority over
+pass reads at the tile macro's single port, and a tile is not held up on the
+link. The kind of each symbol word is kept in a flag beside the tile macro,
+because a backward reference read back from the macro cannot be told from a
+literal.
 
 Bin-update pipeline
 ~~~~~~~~~~~~~~~~~~~
@@ -257,11 +279,12 @@ S1 bin                     macro select, word and lane; macro and word compared 
                            of the updates one and two ahead (forward flags)
 S2 read                    read address and read enable of the selected macro only, from
                            flops; the macro reads at the end of S2
-S3 access                  the whole 64-bit read word is captured
+S3 access                  the whole 64-bit word is captured, from the update two ahead if it
+                           has the same macro and word, else from the read
 S4 increment and forward   word from the update one ahead if it has the same macro and word,
-                           else from the update two ahead, else from the read; lane
-                           incremented, decremented or written; whole word written back
-                           with all mask bits set at the end of S4
+                           else the captured word (a 2:1 select); lane incremented,
+                           decremented or written; whole word written back with all mask
+                           bits set at the end of S4
 S5 cost                    search mode only: ``D(n)`` of the count before the update added
                            to accumulator ``bin[9:8]``
 =========================  =====================================================
@@ -269,34 +292,41 @@ S5 cost                    search mode only: ``D(n)`` of the count before the up
 An update in S1 in cycle ``s`` is read at the end of cycle ``s+1`` and written
 at the end of cycle ``s+3``. The update two ahead writes on the same edge as
 this read, and the update one ahead writes one cycle after it, and in both cases
-the read word is stale. The forwarded word replaces it. Because whole words are
+the read word is stale. The update two ahead is forwarded at the S3 capture,
+where its written word replaces the read data on the edge that writes it. The
+update one ahead is forwarded in S4 and takes priority, because its word
+already contains the change of the update two ahead. Because whole words are
 forwarded, a neighbouring bin in the same word is handled like the same bin, and
-S1 does not hold an update. The update one ahead takes priority because its word
-already contains the change of the update two ahead. In search mode updates to
-one channel come four cycles apart, and forwarding occurs only in grouping.
+S1 does not hold an update. In search mode updates to one channel come four
+cycles apart, and forwarding occurs only in grouping.
 
-The operations are increment, decrement, read (no change) and write (the lane
-takes the given value). An increment of a saturated bin leaves it unchanged. In
-grouping a bin at 65,535 is not decremented and a decrement of 0 leaves 0. One
-cycle after S4 the bank returns the stored count before the operation and a
-flag that is set when the stored count changed. The write-back path runs from
-the S3 word register through the 3:1 word select, one 16-bit incrementer and
-the lane insert to the macro's write pins in one cycle. The macro's
-clock-to-output is not on it.
+The operations are increment, decrement, read and write (the lane takes the
+given value). A read writes nothing and reports no change. An increment of a
+saturated bin leaves it unchanged. In grouping a bin at 65,535 is not
+decremented and a decrement of 0 leaves 0. One cycle after S4 the bank returns
+the stored count before the operation and a flag that is set when the stored
+count changed. Only increments in search mode add to the cost accumulators. The
+write-back path runs from the S3 word register through the 2:1 word select, one
+16-bit incrementer and the lane insert to the macro's write pins in one cycle.
+The macro's clock-to-output is not on it.
 
 A probe reads one bin from the macros without forwarding while the bank is
 otherwise idle. Its timing, and the bin-update latency that it measures, are
 given in the interface specification, section *Probe and bin-update timing*.
 
-A clear writes zero to the 64 words of both macros at once in 64 cycles and
-clears the accumulators and the grouping totals. The banks are cleared when the
-partition leaves reset, at each switch between search and grouping (the
-partition keeps its last mode), at the start of an image in grouping, and after
-pass 1 and pass 2 of each search tile. ``link_ready`` is low during the clears
-that are not part of the tile schedule. The macros can be written during scan
-shift, and the reset that follows scan leaves the banks cleared. The bank's
-logic clock passes through one ``kwle_clock_gate``, enabled while the bank is
-busy or has input.
+A clear waits for the pipeline to drain, then writes zero to the 64 words of
+both macros at once and clears the accumulators and the grouping totals. It
+takes exactly 64 cycles from an idle bank. An update or a probe during a clear
+is an error, and the RTL asserts against it. The banks are cleared when the
+partition leaves reset, after pass 1 and after pass 2 of every search tile, at
+the start of an image in grouping, and at each switch between search and
+grouping. For the switch the partition remembers the mode of its last tile. It
+leaves reset with no mode, so the first tile after reset causes no clear of its
+own. ``SEARCH`` sets search mode, and ``GROUP``, ``MOVE`` and ``BUILD`` count as
+grouping. ``PROBE`` and ``CONFIG`` leave the mode unchanged. The macros can be
+written during scan shift, and the reset that follows scan leaves the banks
+cleared. The bank's logic clock passes through one ``kwle_clock_gate``, enabled
+while the bank is busy or has input.
 
 Tile schedule
 ~~~~~~~~~~~~~
@@ -313,11 +343,13 @@ total with the pin registers of the link and result path            about 2,560
 ==================================================================  ==========
 
 A tile takes about 2,560 cycles against the specification's limit of 3,200, a
-margin of 640 cycles (20%). The distributor sends a tile in 306 cycles, and a
-round over eight partitions takes 8 x 306 = 2,448 cycles. The partitions
-therefore set the rate at 8 x 256 / 2,560 = 0.80 pixel per cycle (800 per 1,000
-cycles, about 848 Mpixel/s at 943 ps) against the required 0.64 pixel per
-cycle.
+margin of 640 cycles (20%). The time is counted from the tile's header to its
+last result word, sent to an idle partition. A tile sent close behind the
+previous one waits in the link queue first, and that wait is not part of the
+tile time. The distributor sends a tile in 306 cycles, and a round over eight
+partitions takes 8 x 306 = 2,448 cycles. The partitions therefore set the rate
+at 8 x 256 / 2,560 = 0.80 pixel per cycle (800 per 1,000 cycles, about 848
+Mpixel/s at 943 ps) against the required 0.64 pixel per cycle.
 
 With fewer banks, pass 1 takes ``ceil(14/BANKS)`` sub-passes and pass 2
 ``ceil(56/(4*BANKS))`` sub-passes, each followed by a clear. The limit rises in
@@ -387,8 +419,8 @@ histograms are not scanned. With ``0*log2(0) = 0`` and rounding half up,
 
 The predictor cost is ``4*131072`` minus the sum of the bank's four
 accumulators. Since ``131072 = 64 * 256 * log2(256)``, the cost is close to the
-entropy of the four channel histograms in 1/64 bit. The best predictor has the
-lowest cost, with ties going to the lower mode.
+entropy of the four channel histograms in 1/64 bit, and it is never negative.
+The best predictor has the lowest cost, with ties going to the lower mode.
 
 Pass 2 and the cross-color cost
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -481,11 +513,11 @@ Image start
 
 First pass
    In a header with bit 22 set the top fills bits 21:16 with the seed group
-   ``floor(8G*t/T)``, where ``t`` is the tile index and ``T`` comes from
-   ``TILES``. The seed is 0 when ``T`` is 0 and is clamped to ``8G-1``. The
-   owner of the seed adds the tile's symbols (increments) from its tile macro.
-   The top emits a grouping decision with the seed and a cost of 0 and sends no
-   ``MOVE``.
+   ``floor(8G*t/T)``, where ``t`` is the tile index and ``T`` comes from the
+   committed ``TILES``. The seed is 0 when ``T`` is 0 and is clamped to
+   ``8G-1``. The owner of the seed adds the tile's symbols (increments) from
+   its tile macro. The top emits a grouping decision with the seed and a cost
+   of 0 and sends no ``MOVE``.
 
 Later passes
    The header carries the tile's current group ``c`` from the previous pass's
@@ -511,10 +543,8 @@ field of the cost word.
 The distributor starts the next tile only after the ``MOVE`` of the previous
 tile has been sent, and the ``MOVE`` goes ahead of the next tile's words on the
 owner's link. The tile to be added back therefore stays in the tile macro until
-it has been added, and the link cannot block the ``MOVE``. The group histograms
-are cleared when a partition leaves reset, at each switch between search and
-grouping, and at the start of each image. Each step takes one symbol a cycle.
-Grouping has no throughput target.
+it has been added, and the link cannot block the ``MOVE``. Each step takes one
+symbol a cycle. Grouping has no throughput target.
 
 Code builder
 ------------
@@ -540,10 +570,12 @@ count of symbol ``s``:
    starts if ``K`` is still under and the last scan changed a length, and the
    step ends after a scan that changes nothing.
 
-A single used symbol gets length 1. The builder reads counts through the banks
-and totals from the cost unit, and keeps the lengths of the current alphabet in
-the work area of bank ``BANKS-1``, at bin ``(BANKS-1)*512`` plus the symbol's
-index in its alphabet.
+A single used symbol gets length 1. Because the repair starts from the lowest
+symbol, the lengths are valid and complete but not always optimal (counts 1, 263
+and 262 give lengths 2, 2 and 1). The builder reads counts through the banks and
+totals from the cost unit, and keeps the lengths of the current alphabet in the
+work area of bank ``BANKS-1``, at bin ``(BANKS-1)*512`` plus the symbol's index
+in its alphabet.
 
 Top
 ---
@@ -569,16 +601,23 @@ distributor waits for that partition. ``GROUP`` and ``BUILD`` packets go to all
 eight partitions at once, a word when all eight can take it, and a ``PROBE``
 goes to the addressed one. After a core reset each partition gets its
 ``CONFIG`` word before any other word. The link is registered once in each half
-of the center channel, in a west branch and an east branch, and the distributor
-sends a word only when its registered copy of the partition's ``link_ready``
-allows it (the interface specification, section *Partition link and result
-ports*).
+of the center channel. The west branch serves partitions 0, 1, 4 and 5 and the
+east branch partitions 2, 3, 6 and 7. A word passes the distributor's output
+register and the branch register on its way out, and ``link_ready`` comes back
+through the branch register and the distributor's registered view. The
+distributor sends a word only when that view allows it, so exactly four words
+reach a partition after it lowers ``link_ready`` while the distributor is
+sending.
 
-The collector has a queue per partition deep enough for the result words in
-flight. It packs partition result words into 128-bit result words in the order
-in which they are complete, lower partition first when two complete in the same
-cycle, and keeps the order of each partition's words. Group cost words go to the
-grouping controller and not to the NoC.
+The collector serves one partition at a time, in the order 0 to 7. The partition
+being served keeps its ``result_ready`` until its result ends (``result_last``).
+The collector then waits four quiet cycles, so that every word in flight has
+landed, and polls the next partition for four cycles. The words of different
+partitions never interleave, so one 6-word buffer and one assembler serve all
+eight, and a waiting partition is served within about 64 cycles. The collector
+packs partition result words into 128-bit result words, sends group cost words
+to the grouping controller instead of the NoC, and gives partition words
+priority over grouping decisions.
 
 The grouping controller computes the first-pass seed with a sequential divider,
 takes the minimum over the ``8G`` cost words of a tile, emits the grouping
@@ -601,7 +640,7 @@ Floorplan
 Partition floorplan
 ~~~~~~~~~~~~~~~~~~~
 
-The partition is about 127 x 160 um. Its pin edge is the south edge, with
+The partition is about 221 x 160 um. Its pin edge is the south edge, with
 ``core_clk`` at the middle of it. A band about 46 um deep runs along the pin
 edge and holds the tile macro (``R0``, 8.36 x 42 um, with its halo), the link
 receiver, predictor, cross-color unit, cost unit and code builder. Above the
@@ -622,7 +661,7 @@ is about 40 um wide. It holds the three through-bus stage groups, the
 distributor with its two link branches, the collector, the grouping controller,
 the register file and the crossing. Plain channels, between partitions and along
 the die edges, are at most 12 um wide, and the north one holds the port
-buffers. The die is about 555 x 375 um. The top routes on M1 to M7, and M8 and
+buffers. The die is about 932 x 376 um. The top routes on M1 to M7, and M8 and
 M9 carry power.
 
 =====  ===================================================================  =====
@@ -636,8 +675,8 @@ east   ``xbe_*``                                                            516
 
 NoC and AHB nets run from the north pins to the center channel on M7 over the
 north-row partitions, which route only up to M6, and in the plain channels. The
-north edge gives 0.76 um per pin and the west edge 0.72 um per pin. A partition
-has 126 pins on its 127 um pin edge.
+north edge gives 1.27 um per pin and the west edge 0.73 um per pin. A partition
+has 126 pins on its 221 um pin edge.
 
 Clock trees, power and scan
 ---------------------------
@@ -683,8 +722,43 @@ on the first stage of a synchronizer. Clock gates are forced on by ``scan_en``.
 Sizes and margins
 -----------------
 
-The figures below are derived from the plan and the kit's LEF and Liberty. They
-are estimates until the first synthesis, floorplan and power runs replace them.
+The plan estimated 26,000 cells for a partition and 16,000 for the top's own
+logic. The first synthesis of both levels corrects these estimates, and the
+sizes below are derived from it and from the kit's LEF and Liberty. The
+outline is fixed at RTL freeze. Figures that rest on the macros' typical-only
+view remain estimates.
+
+Size after the first synthesis
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============================================  ==========  ==========
+Part                                           Cells       Flops
+=============================================  ==========  ==========
+partition, after synthesis with buffers        80,150      12,504
+partition, without buffers                     72,068
+14 banks (hierarchy kept)                      28,741      5,684
+cost unit                                      10,247
+tile buffer                                    8,847
+partition control                              3,896
+code builder                                   2,462
+predictor                                      2,368
+top with the partitions as blocks              27,021      5,392
+top, without buffers                           24,709
+through-bus                                    15,108      3,090
+=============================================  ==========  ==========
+
+The partition's standard-cell area after synthesis is 10,107 um², with 23.3% of
+its cells SLVT. The banks are large because each holds the whole-word forwarding
+registers that one update a cycle needs. The tile buffer keeps the border
+pixels, the previous row and the kind flags in flops. Each through-bus bit is a
+flop and a hold mux, because the kit's flops have no enable.
+
+``BANKS`` stays 14. A bank is about 2,000 cells, so at 10 banks the partition
+would still be about 64,000 cells, far above the estimate, while a tile would
+take about 4,780 cycles and the block would search 8 x 256 / 4,780 = 0.43 pixel
+per cycle, below the required 0.64. The estimate is corrected instead to about
+77,000 placed cells a partition and 32,000 at the top, about 650,000 cells in
+all.
 
 Partition area and outline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -695,25 +769,31 @@ Item                        Derivation                                      Area
 bank macros                 28 x 8.36 x 28 um                               6,553 um²
 tile macro                  8.36 x 42 um                                    351 um²
 all macros                                                                  6,905 um²
-logic                       26,000 cells x 0.13 um², plus 20% growth        4,056 um²
-core at 54% utilization     (6,905 + 4,056) / 0.54                          20,300 um²
-outline                     127 x 160 um                                    20,320 um²
+cells after synthesis       measured                                        10,107 um²
+scan flops                  12,504 flops on their scan twins                about 910 um²
+taps and placement buffers  about 7%                                        about 800 um²
+placed cells                                                                11,817 um²
+core at 54% utilization     (6,905 + 11,817) / 0.54                         34,670 um²
+core                        158.2 um high, so 219.1 um wide                 34,670 um²
+outline                     core and a 1.08 um margin on each side          221.3 x 160.4 um
 ==========================  ==============================================  ==========
 
-The height is the 46 um band plus four 28 um macros (112 um), 158 um within
-160 um. Across, seven columns of 8.36 um macros take 59 um of the 127 um and
-leave about 9.8 um beside each column for its halo and logic channel.
-Utilization counts placed standard cells (taps included, fill excluded) and
-macros over the core, at the routed database, and is held between 52% and 56%.
+The core height is 586 rows of 0.27 um, which hold the 46 um band and four
+28 um macros (112 um). Across, seven columns of 8.36 um macros take 59 um of
+the 219 um and leave about 23 um beside each column for its halo and logic
+channel. Utilization counts placed standard cells (taps included, fill
+excluded) and macros over the core, at the routed database, and is held between
+52% and 56%.
 
 Die
 ~~~
 
-Across, four partitions and five plain channels of 9.4 um give 4 x 127 + 5 x
-9.4 = 555 um. Down, two partition rows, the 40 um center channel and two edge
-channels of 7.5 um give 2 x 160 + 40 + 2 x 7.5 = 375 um. The die is about 0.21
-mm². The top's logic, about 16,000 cells or 2,500 um² with growth, takes about
-11% of the center channel's 22,200 um².
+Across, four partitions and five plain channels of 9.4 um give 4 x 221.3 + 5 x
+9.4 = 932 um. Down, two partition rows, the 40 um center channel and two edge
+channels of 7.5 um give 2 x 160.4 + 40 + 2 x 7.5 = 376 um. The die is about
+0.35 mm². The top's own logic, about 32,000 placed cells or 4,000 um² at the
+partition's 0.126 um² per cell, takes about 11% of the center channel's
+37,300 um².
 
 Bank pipeline timing
 ~~~~~~~~~~~~~~~~~~~~
@@ -727,12 +807,12 @@ makes 240 ps and 55 ps. An LVT flop at SS has about 90 ps clock-to-output and
 Path                                                   Derivation           Left
 =====================================================  ===================  ==========
 S2 flops to the macro's read address and enable        943 - 28 - 90 - 55   770 ps
-macro read data to the S3 word register                943 - 28 - 240 - 15  660 ps
+macro read data through the 2:1 select to S3           943 - 28 - 240 - 15  660 ps
 S3 word register through S4 to the macro's write pins  943 - 28 - 90 - 55   770 ps
 S4 forward loop, word register to word register        943 - 28 - 90 - 15   810 ps
 =====================================================  ===================  ==========
 
-S4 holds the 3:1 word select with flopped selects, one 16-bit incrementer and
+S4 holds the 2:1 word select with a flopped select, one 16-bit incrementer and
 decrementer with saturation, and the lane insert. The macro clocks pass through
 the wrappers' clock gates, and clock tree synthesis balances the macro clock
 pins with the flops. Hold at the FF corner against the macro's 50 ps hold time
@@ -752,26 +832,30 @@ Power estimate
 ~~~~~~~~~~~~~~
 
 Each macro clock edge costs 1.345 pJ in the kit's Liberty. With both clocks
-running each cycle a 64x64 macro draws 4 x 1.345 pJ x 1.06 GHz = 5.7 mW, and
-the IR check adds the specification's 1.6 mW per macro. In a search pass a bank
-reads and writes one of its two macros a cycle, and the wrapper gates the
-clocks of the other. A bank macro then averages 2.85 + 1.6 = 4.45 mW, and the
-tile macro, clocked at most once a cycle, the same. The 29 macros of a partition
-draw about 129 mW. With the logic at about 40 mW a partition draws about 170 mW
-(270 mA at 0.63 V), and the block with the top about 1.5 W, or about 7 W/mm²
-over the die. The grids are sized for 3 to 5 mW per macro. The top's IR check
-needs the partitions' power, which is not yet among the top's limits, and is
-pending until it is (the design review table, R19).
+running each cycle a 64x64 macro draws 4 x 1.345 pJ x 1.06 GHz = 5.7 mW, and the
+IR check adds the specification's 1.6 mW per macro. In a search pass a bank
+reads and writes one of its two macros a cycle, and the wrapper gates the clocks
+of the other. A bank macro then averages 2.85 + 1.6 = 4.45 mW, and the tile
+macro, clocked at most once a cycle, the same. The 29 macros of a partition draw
+about 129 mW. With the logic at about 40 mW a partition draws about 170 mW (270
+mA at 0.63 V), and the block with the top about 1.5 W, or about 4.3 W/mm² over
+the die. The logic figure rests on the planned 26,000 cells and is replaced by
+the partition's first power run. The grids are sized for 3 to 5 mW per macro.
+The top's IR check needs the partitions' power, which is not yet among the top's
+limits, and is pending until it is (the design review table, R19).
 
 Scan chains
 ~~~~~~~~~~~
 
 A top chain joins two partition chains, and a partition chain may hold at most
-500 flops, a partition at most 24 x 500 = 12,000 scan flops. The through-bus
-holds about 3,100 flops on ``xb_clk`` (six slices of two 256-bit entries), and
-at least four of the top's 16 chains are on ``xb_clk``. The rest are divided
-between the core and fabric domains by flop count when the chains are stitched.
-At 100 MHz a full chain of 1,000 flops shifts in 10 us.
+500 flops, a partition at most 24 x 500 = 12,000 scan flops. The first synthesis
+gives 12,504 flops, 521 a chain, so a joined pair would hold 1,042 flops and
+exceed the limit. The chains are not stitched yet, and the split must be settled
+before they are (the design review table, R13). The through-bus holds 3,090
+flops on ``xb_clk`` (six slices of two 256-bit entries), and at least four of
+the top's 16 chains are on ``xb_clk``. The rest are divided between the core and
+fabric domains by flop count when the chains are stitched. At 100 MHz a full
+chain of 1,000 flops shifts in 10 us.
 
 Verification
 ------------
@@ -782,8 +866,11 @@ above and the formats of the interface specification but is not cycle-accurate.
 ``model/test_model.py`` holds its unit checks. The partition testbench
 (``tb/kwle_partition_tb.sv``) and the top testbench (``tb/kwle_tb.sv``) compare
 the result words with the model's and print the figures below. Assertions in
-the RTL hold the link-to-S1 offset, the write three cycles after S1 and the
-probe's free read port in all runs.
+the RTL hold, in every run, the link-to-S1 offset of the one-word first-pass
+packet, the write three cycles after S1, the probe's free read port, and that
+no update or probe meets a clear. They are immediate assertions in
+``always_ff`` blocks, because the synthesis front end rejects concurrent
+assertions.
 
 =======================  ===============================  ===============
 Figure                   Testbench run                    Limit
@@ -793,7 +880,7 @@ Figure                   Testbench run                    Limit
 ``pixels_per_kcycle``    top ``+test=workload``           at least 640
 =======================  ===============================  ===============
 
-``tile_cycles`` is the longest tile from its first link word to its last result
-word, without stalls. ``pixels_per_kcycle`` counts the tiles that complete after
+``tile_cycles`` is the longest tile time, as defined under *Tile schedule*,
+without stalls. ``pixels_per_kcycle`` counts the tiles that complete after
 all partitions have completed their first. The design review table lists its
 cases with the run that covers each.

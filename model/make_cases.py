@@ -330,6 +330,51 @@ def saturation_case():
     return case
 
 
+def ramp_image():
+    """Planes that saturate at 255 inside the tile, so the full clamp of predictor 12 sets the residuals."""
+    slopes = ((-4, 5, 136), (3, 5, 48), (6, 20, 241))
+
+    def value(channel, x, y):
+        slope_x, slope_y, offset = slopes[channel]
+        return max(0, min(255, offset + slope_x * x + slope_y * y))
+
+    return [[_argb(255, value(2, x, y), value(1, x, y), value(0, x, y)) for x in range(32)] for y in range(32)]
+
+
+def hill_image(slopes, seed):
+    """Noisy planes with a bend that run into 255, where predictor 13 wins with its clamp in use."""
+    rng = random.Random(seed)
+
+    def value(channel, x, y):
+        slope_x, slope_y, bend, offset = slopes[channel]
+        return max(0, min(255, offset + slope_x * x + slope_y * y + bend * (x * y // 4) + rng.randint(-4, 4)))
+
+    return [[_argb(255, value(2, x, y), value(1, x, y), value(0, x, y)) for x in range(32)] for y in range(32)]
+
+
+def banks_case():
+    """Clamped search tiles, then a grouping tile in every group and a probe of every bank."""
+    case = PartitionCase()
+    case.search(image_tile(ramp_image(), 1, 1))
+    case.search(image_tile(hill_image(((29, 16, 3, 0), (-4, 29, -3, 183), (2, -17, 3, 39)), 40), 1, 1))
+    if [case.results[n][2] >> 16 for n in (0, 4)] != [12, 13]:
+        raise ValueError("banks: predictors 12 and 13 must win the two search tiles")
+
+    rng = random.Random(81)
+    groups = model.groups_per_partition(CASE_BANKS)
+    touched = {}
+    for group in range(groups):
+        symbols = symbol_tile(rng, group % len(PALETTES), 12, 0.3, alpha=40 + 30 * group)
+        case.group(group_header(group, group, 1, int(group == 0)), symbols)
+        for r, d in symbols:
+            for _, offset in model.word_symbols(d, r):
+                bank, bin_index = model.group_location(group, offset)
+                touched.setdefault(bank, bin_index)
+    for bank in range(CASE_BANKS):
+        case.probe(bank, touched.get(bank, 0))
+    return case
+
+
 # top cases
 
 class TopCase:
@@ -425,6 +470,68 @@ def probe_case():
     return case
 
 
+def cluster_tile(rng, palette, words):
+    result = []
+    for _ in range(words):
+        if rng.random() < 0.25:
+            result.append(reference(*rng.choice(palette[1])))
+        else:
+            result.append(literal(*rng.choice(palette[0])))
+    return result
+
+
+def clusters_case():
+    """Two tiles of one cluster seeded into each group of every partition.
+
+    With TILES at 16G the seed group is half the tile index. A later pass moves
+    every tile back to its partner, so the totals of every group are costed
+    and every group of every partition is built from two tiles.
+    """
+    groups = 8 * model.groups_per_partition(CASE_BANKS)
+    rng = random.Random(72)
+    stream = {}
+    for group in range(groups):
+        colors = [tuple(rng.randrange(256) for _ in range(3)) + (rng.choice((255, rng.randrange(256))),)
+                  for _ in range(3)]
+        prefixes = [(rng.randrange(24), rng.randrange(40)) for _ in range(2)]
+        for tile in (2 * group, 2 * group + 1):
+            stream[tile] = cluster_tile(rng, (colors, prefixes), 6 + rng.randrange(4))
+    case = TopCase([(model.REGISTER_CONTROL, 1), (model.REGISTER_TILES, 2 * groups)])
+    for merge_pass in range(2):
+        first = int(merge_pass == 0)
+        for tile in sorted(stream):
+            case.group(group_header(tile, tile // 2, first, int(first and tile == 0)), stream[tile])
+            if (case.out[-1] >> 64) & 63 != tile // 2:
+                raise ValueError("clusters: tile %d leaves its group" % tile)
+    case.build()
+    return case
+
+def correlated_image(multiplier, seed):
+    """Noisy green with blue following it through a green-to-blue multiplier, and red at zero."""
+    rng = random.Random(seed)
+
+    def pixel():
+        green = rng.randrange(256)
+        blue = 128 + ((model.int8(multiplier & 255) * model.int8(green)) >> 5) + rng.choice((0, 0, 1))
+        return _argb(255, 0, green, blue)
+
+    return [[pixel() for _ in range(32)] for _ in range(32)]
+
+
+def spread_case():
+    """Rounds of eight search tiles, one a partition, each round with its own green-to-blue multiplier."""
+    case = TopCase([(model.REGISTER_CONTROL, 1)])
+    for round_index, multiplier in enumerate((-32, -24, -16, -8, 8, 16, 24)):
+        for partition in range(model.PARTITIONS):
+            image = correlated_image(multiplier, 8 * round_index + partition)
+            tile = image_tile(image, 1, 1)
+            tile.index = 8 * round_index + partition
+            case.search(tile)
+            if (case.out[-1] >> 40) & 255 != multiplier & 255:
+                raise ValueError("spread: tile %d does not take green-to-blue %d" % (tile.index, multiplier))
+    return case
+
+
 def _write(path, lines):
     with open(path, "w") as handle:
         handle.write("".join(line + "\n" for line in lines))
@@ -444,9 +551,12 @@ def generate(root):
     summary["partition/reset"] = write_partition_case(partition_folder, "reset", reset_case())
     summary["partition/images"] = write_partition_case(partition_folder, "images", images_case())
     summary["partition/saturation"] = write_partition_case(partition_folder, "saturation", saturation_case())
+    summary["partition/banks"] = write_partition_case(partition_folder, "banks", banks_case())
     summary["top/workload"] = write_top_case(top_folder, "workload", workload_case())
     summary["top/grouping"] = write_top_case(top_folder, "grouping", grouping_case())
     summary["top/probe"] = write_top_case(top_folder, "probe", probe_case())
+    summary["top/clusters"] = write_top_case(top_folder, "clusters", clusters_case())
+    summary["top/spread"] = write_top_case(top_folder, "spread", spread_case())
     return summary
 
 

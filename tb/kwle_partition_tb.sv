@@ -584,6 +584,10 @@ module kwle_partition_tb;
         watchdog_cycles = 1000000;
         run_stream("saturation");
       end
+      "banks": begin
+        watchdog_cycles = 100000;
+        run_stream("banks");
+      end
       "reset": begin
         watchdog_cycles = 40000;
         run_reset();

@@ -4,10 +4,10 @@ module kwle_tb;
 
   localparam int CORE_RESET_CYCLES = 11;
   localparam int FAB_RESET_CYCLES = 2;
-  localparam int XB_RESET_CYCLES = 5;
+  localparam int XB_RESET_CYCLES = 4;
   localparam int CORE_RESET_SETTLE = 4;
   localparam int FAB_RESET_SETTLE = 1;
-  localparam int XB_RESET_SETTLE = 5;
+  localparam int XB_RESET_SETTLE = 3;
   localparam int RESET_RELEASE_HOLD = 2;
   localparam int XB_LATENCY = 3;
   localparam int FAB_PERIOD_PS = 2500;
@@ -1477,6 +1477,14 @@ module kwle_tb;
       "probe": begin
         watchdog_cycles = 60000;
         run_stream("probe");
+      end
+      "clusters": begin
+        watchdog_cycles = 400000;
+        run_stream("clusters");
+      end
+      "spread": begin
+        watchdog_cycles = 100000;
+        run_stream("spread");
       end
       "ahb": begin
         watchdog_cycles = 40000;
