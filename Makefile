@@ -94,3 +94,4 @@ $(PARTITION)/place.png: $(PARTITION)/place.odb flow/partition/image.tcl
 	QT_QPA_PLATFORM=offscreen INPUT=$< OUTPUT=$@ $(OPENROAD) -exit -no_init flow/partition/image.tcl
 
 include flow/top/top.mk
+include ci.mk

@@ -11,14 +11,18 @@ ci-model:
 	$(PYTHON) model/test_model.py
 
 ci-function-partition:
-	signoff run signoff/kwle_partition.toml --only lock,design,bench --out $(CI)/partition-function
+	signoff run signoff/kwle_partition.toml --only lock,design,bench,mutants --out $(CI)/partition-function
 
 ci-function-top:
-	signoff run signoff/kwle.toml --only lock,design,bench --out $(CI)/top-function
+	signoff run signoff/kwle.toml --only lock,design,bench,mutants --out $(CI)/top-function
 
 ci-kit: check-kit
 
-ci-flow-partition: check-partition
+# the partition through placement, held to the floorplan and scan targets, its
+# constraints, macros and supplies
+ci-flow-partition: check-partition $(PARTITION)/place.odb
+	ODB=$(PARTITION)/place.odb SDC=$(PARTITION_SDC) KIT=$(KIT) \
+	  $(OPENROAD) -exit -no_init -threads $(NUM_CORES) scripts/check_constraints.tcl
 
 ci-early-partition: $(PARTITION)/place.odb
 	signoff run signoff/kwle_partition.toml --early $< --out $(CI)/partition-early

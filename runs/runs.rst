@@ -1,0 +1,36 @@
+Runs
+====
+
+Every run is at SS (0.63 V, 100 C) with 5% OCV, ideal clocks and the
+specification's uncertainties. Hold, overflow and DRC are not measured before
+the clock tree and routing. Areas are standard cells without the macros.
+
+==================================  ========  ==========  ========  ========  ========  ========  =====  ==========
+Run                                 Commit    Stage       WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Area (um2)
+==================================  ========  ==========  ========  ========  ========  ========  =====  ==========
+partition synthesis                 3b51a13   synthesis   not run   not run   not run   not run   n/a    10,107
+partition placement 1               (older)   placement   -173.6    -162,353  not run   not run   n/a    not kept
+partition placement 2               (older)   placement   -136.2    -165,984  not run   not run   n/a    not kept
+partition placement 3               (older)   placement   -2.3      -18.5     not run   not run   n/a    not kept
+partition placement 4               (older)   placement   -33.3     -22,903   not run   not run   n/a    not kept
+partition placement 5               3b51a13   placement   +1.3      0         not run   not run   n/a    10,957
+top synthesis                       3b51a13   synthesis   not run   not run   not run   not run   n/a    3,511
+top placement 1                     (older)   placement   +12.0     0         +13.6     not run   n/a    not kept
+top placement 2                     3b51a13   placement   +10.6     0         not run   not run   n/a    4,970
+==================================  ========  ==========  ========  ========  ========  ========  =====  ==========
+
+Runs marked "(older)" were made on the way to commit 3b51a13 with RTL or
+settings that the records describe; their databases were not kept. The top's
+worst slack is for ``core_clk``; ``xb_clk`` had +41.9 ps and +41.0 ps and
+``fab_clk`` over 1,000 ps in both top runs. Hold at FF for top placement 1 was
+read with ideal clocks by the flow and is not a sign-off figure.
+
+Records:
+
+- first synthesis of both levels and the size decision: ``partition-first-synthesis.rst``
+- partition placement runs 1 to 5: ``partition-placement.rst``
+- top placement: ``top-placement.rst``
+- the latency run's failure under the sign-off tool's settings: ``bench-register-file-model.rst``
+- mutants: ``mutants.rst``
+
+Pictures are in ``images/`` and short report excerpts in ``excerpts/``.
