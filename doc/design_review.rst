@@ -131,7 +131,7 @@ hold cost at the fast corner.
      - serious
      - Partition about 127 x 160 um with the tile macro ``R0`` in a 46 um band,
        0.13 um² per cell, die about 555 x 375 um. The first synthesis moves the
-       partition to about 221 x 160 um and the die to about 932 x 376 um
+       partition to about 213 x 160 um and the die to about 900 x 376 um
        (R14).
      - floorplan and placement runs of both levels (both placed), utilization
        check at the routed partition (planned)

@@ -640,7 +640,7 @@ Floorplan
 Partition floorplan
 ~~~~~~~~~~~~~~~~~~~
 
-The partition is about 221 x 160 um. Its pin edge is the south edge, with
+The partition is about 213 x 160 um. Its pin edge is the south edge, with
 ``core_clk`` at the middle of it. A band about 46 um deep runs along the pin
 edge and holds the tile macro (``R0``, 8.36 x 42 um, with its halo), the link
 receiver, predictor, cross-color unit, cost unit and code builder. Above the
@@ -661,7 +661,7 @@ is about 40 um wide. It holds the three through-bus stage groups, the
 distributor with its two link branches, the collector, the grouping controller,
 the register file and the crossing. Plain channels, between partitions and along
 the die edges, are at most 12 um wide, and the north one holds the port
-buffers. The die is about 932 x 376 um. The top routes on M1 to M7, and M8 and
+buffers. The die is about 900 x 376 um. The top routes on M1 to M7, and M8 and
 M9 carry power.
 
 =====  ===================================================================  =====
@@ -676,7 +676,7 @@ east   ``xbe_*``                                                            516
 NoC and AHB nets run from the north pins to the center channel on M7 over the
 north-row partitions, which route only up to M6, and in the plain channels. The
 north edge gives 1.27 um per pin and the west edge 0.73 um per pin. A partition
-has 126 pins on its 221 um pin edge.
+has 126 pins on its 213 um pin edge.
 
 Clock trees, power and scan
 ---------------------------
@@ -763,6 +763,9 @@ all.
 Partition area and outline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+The figures below are those of the partition's fifth placement run.
+
+
 ==========================  ==============================================  ==========
 Item                        Derivation                                      Area
 ==========================  ==============================================  ==========
@@ -770,17 +773,15 @@ bank macros                 28 x 8.36 x 28 um                               6,55
 tile macro                  8.36 x 42 um                                    351 um²
 all macros                                                                  6,905 um²
 cells after synthesis       measured                                        10,107 um²
-scan flops                  12,504 flops on their scan twins                about 910 um²
-taps and placement buffers  about 7%                                        about 800 um²
-placed cells                                                                11,817 um²
-core at 54% utilization     (6,905 + 11,817) / 0.54                         34,670 um²
-core                        158.2 um high, so 219.1 um wide                 34,670 um²
-outline                     core and a 1.08 um margin on each side          221.3 x 160.4 um
+placed cells                scan twins, taps and repair buffers, measured   10,957 um²
+core                        158.2 um high, 211.0 um wide                    33,381 um²
+utilization                 (6,905 + 10,957) / 33,381                       53.5%
+outline                     core and a 1.08 um margin on each side          213.2 x 160.4 um
 ==========================  ==============================================  ==========
 
 The core height is 586 rows of 0.27 um, which hold the 46 um band and four
 28 um macros (112 um). Across, seven columns of 8.36 um macros take 59 um of
-the 219 um and leave about 23 um beside each column for its halo and logic
+the 211 um and leave about 22 um beside each column for its halo and logic
 channel. Utilization counts placed standard cells (taps included, fill
 excluded) and macros over the core, at the routed database, and is held between
 52% and 56%.
@@ -788,10 +789,10 @@ excluded) and macros over the core, at the routed database, and is held between
 Die
 ~~~
 
-Across, four partitions and five plain channels of 9.4 um give 4 x 221.3 + 5 x
-9.4 = 932 um. Down, two partition rows, the 40 um center channel and two edge
+Across, four partitions and five plain channels of 9.4 um give 4 x 213.2 + 5 x
+9.4 = 900 um. Down, two partition rows, the 40 um center channel and two edge
 channels of 7.5 um give 2 x 160.4 + 40 + 2 x 7.5 = 376 um. The die is about
-0.35 mm². The top's own logic, about 32,000 placed cells or 4,000 um² at the
+0.34 mm². The top's own logic, about 32,000 placed cells or 4,000 um² at the
 partition's 0.126 um² per cell, takes about 11% of the center channel's
 37,300 um².
 
