@@ -80,6 +80,7 @@
     "plusargs": [
       "+test=workload",
       "+test=grouping",
+      "+test=gaps +seed=3",
       "+test=resets +seed=1",
       "+test=resets +seed=2",
       "+test=ahb",

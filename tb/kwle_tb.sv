@@ -270,6 +270,7 @@ module kwle_tb;
   int check_tile = 7;
   bit random_start = 1'b0;
   bit out_stalls = 1'b0;
+  bit in_gaps = 1'b0;
   int stall_run = 0;
   bit core_reset_window = 1'b0;
   bit check_outputs = 1'b0;
@@ -380,7 +381,8 @@ module kwle_tb;
     end
   endtask
 
-  // sends beats first..stop-1 at full rate; stops early when abort_input is set
+  // sends beats first..stop-1 at full rate, or with random idle cycles between beats when in_gaps
+  // is set; stops early when abort_input is set
   task automatic send_beats(input int first, input int stop);
     int index;
     int waited;
@@ -409,7 +411,13 @@ module kwle_tb;
           note_packet(noc_beats[first]);
         last_beat_cycle = core_cycle;
         index++;
-        if (index < stop) begin
+        if (index < stop && in_gaps) begin
+          noc_in_valid <= 1'b0;
+          repeat (random_range(0, 24))
+            @(posedge core_clk);
+          noc_in_valid <= 1'b1;
+          noc_in_data <= noc_beats[index];
+        end else if (index < stop) begin
           noc_in_data <= noc_beats[index];
         end else begin
           noc_in_valid <= 1'b0;
@@ -1472,6 +1480,11 @@ module kwle_tb;
       end
       "grouping": begin
         watchdog_cycles = 400000;
+        run_stream("grouping");
+      end
+      "gaps": begin
+        watchdog_cycles = 400000;
+        in_gaps = 1'b1;
         run_stream("grouping");
       end
       "probe": begin

@@ -49,7 +49,8 @@ levels; the benches, which match the model and pass `signoff run --only
 lock,design,bench` at both levels; the partition mutant draw (27 of 31, 16 of
 21 in control logic); the reduced kit and its check; constraints for both
 levels and modes; both levels placed with the worst setup slack positive;
-`signoff run --early` at both levels (SIGNOFF PARTIAL).
+`signoff run --early` at both levels (SIGNOFF PARTIAL); the top mutant draw
+(26 of 30, 16 of 20 in control logic).
 
 Open:
 
@@ -61,8 +62,6 @@ Open:
   bound (72,068 logic cells against 78,000).
 - Scan chains. 12,504 flops in 24 partition chains give 521 a chain, and the
   pairs joined at the top would hold 1,042, over the 1,000-flop limit.
-- The top's mutant draw: 25 of 30 caught against 26, listed in
-  `signoff/pending` with the survivors.
 - Clock trees, hold, routing, GDS, IR drop, equivalence and the full sign-off
   run at both levels.
 - The top's IR check has no power figure for the partitions in its locked
