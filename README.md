@@ -19,7 +19,7 @@ Routing, clock trees, scan stitching and the full sign-off run are open.
 ## Targets and measured results
 
 Figures come from the runs on commit 3b51a13 (flow and RTL; the RTL has not
-changed since a488899) and the bench and mutant runs on commit ad7ca49. Every
+changed since a488899) and the bench and mutant runs on commit ae39bb2. Every
 timing figure is at placement, at SS with ideal clocks, 5% OCV and the
 specification's uncertainties; none is a sign-off figure.
 
