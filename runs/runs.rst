@@ -25,6 +25,10 @@ worst slack is for ``core_clk``; ``xb_clk`` had +41.9 ps and +41.0 ps and
 ``fab_clk`` over 1,000 ps in both top runs. Hold at FF for top placement 1 was
 read with ideal clocks by the flow and is not a sign-off figure.
 
+The CI run on commit 5e687e8, in a clean clone, rebuilt the partition from its
+RTL and gave placement 5's figures exactly (WNS +1.3 ps, design area 17,862
+um², 53.5%), in 28.4 minutes for the whole of ``make ci``.
+
 Records:
 
 - first synthesis of both levels and the size decision: ``partition-first-synthesis.rst``

@@ -77,7 +77,7 @@ which is the project's sign-off tool.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the checks run on every change (the test command) |
+| `make ci` | the checks run on every change (the test command), about 28 minutes on 4 threads |
 | `make kit` | the reduced kit under `build/kit`, without the 128x64 macros |
 | `make place-partition` | partition synthesis, floorplan and placement |
 | `make place-top` | partition abstract, top synthesis, floorplan and placement |
