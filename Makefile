@@ -92,7 +92,7 @@ $(eval $(call partition_stage,$(PARTITION)/scan.odb,$(PARTITION)/pdn.odb,flow/pa
 $(eval $(call partition_stage,$(PARTITION)/place.odb,$(PARTITION)/scan.odb,flow/partition/place.tcl,$(COMMON_TCL) $(PARTITION_SDC)))
 $(eval $(call partition_stage,$(PARTITION)/stitch.odb,$(PARTITION)/place.odb,flow/partition/stitch.tcl,$(COMMON_TCL)))
 $(eval $(call partition_stage,$(PARTITION)/cts.odb,$(PARTITION)/stitch.odb,flow/partition/cts.tcl,$(COMMON_TCL) $(PARTITION_SDC)))
-$(eval $(call partition_stage,$(PARTITION)/groute.odb,$(PARTITION)/cts.odb,flow/partition/groute.tcl,$(COMMON_TCL) $(PARTITION_SDC)))
+$(eval $(call partition_stage,$(PARTITION)/groute.odb,$(PARTITION)/cts.odb,flow/partition/groute.tcl,$(COMMON_TCL) $(PARTITION_SDC) flow/common/clock_leaves.tcl))
 $(eval $(call partition_stage,$(PARTITION)/route.odb,$(PARTITION)/groute.odb,flow/partition/route.tcl,$(COMMON_TCL)))
 # slew repair on the extracted routed database
 # Not yet part of the chain: its detailed route stops on a neighbour's pin (DRT-1231), so the final
@@ -103,7 +103,7 @@ eco-partition: $(PARTITION)/eco.odb
 # The repair reads the sign-off command's extraction of the routed database, whose slews the flow's
 # own extraction reads lower.
 ECO_PARASITICS := $(PARTITION)/eco-parasitics
-$(eval $(call content_stamp,$(PARTITION)/eco.odb,$(PARTITION)/route.odb flow/partition/eco.tcl $(COMMON_TCL) $(PARTITION_SDC)))
+$(eval $(call content_stamp,$(PARTITION)/eco.odb,$(PARTITION)/route.odb flow/partition/eco.tcl $(COMMON_TCL) $(PARTITION_SDC) flow/common/clock_leaves.tcl))
 $(PARTITION)/eco.odb: $(PARTITION)/eco.odb.inputs
 	signoff run signoff/kwle_partition.toml --only parasitics -D odb=$(PARTITION)/route.odb --out $(ECO_PARASITICS)
 	$(STAGE_ENV) INPUT=$(PARTITION)/route.odb OUTPUT=$@ SPEF_SLOW=$(ECO_PARASITICS)/parasitics/SS.spef \
@@ -145,9 +145,6 @@ $(PARTITION)/final.png: $(PARTITION)/final.odb flow/partition/image.tcl
 $(PARTITION)/place.png: $(PARTITION)/place.odb flow/partition/image.tcl
 	QT_QPA_PLATFORM=offscreen INPUT=$< OUTPUT=$@ $(OPENROAD) -exit -no_init flow/partition/image.tcl
 
-include flow/top/top.mk
-include ci.mk
-
 # hand-off views of the routed partition
 # Each timing model is written in a session of its own, since with several corners loaded every
 # model would get the slow corner's clock-to-output.
@@ -169,4 +166,6 @@ $(PARTITION_VIEWS)/kwle_partition.lef: $(PARTITION_VIEWS)/kwle_partition.lef.inp
 	status=$$?; wait; \
 	for corner in $(VIEW_CORNERS); do grep -q "views: $$corner model" $(PARTITION_VIEWS)/views_$$corner.log || status=1; done; \
 	test $$status -eq 0 && test -s $(PARTITION_VIEWS)/kwle_partition_SS.lib && test -s $(PARTITION_VIEWS)/kwle_partition_FF.lib
+include flow/top/top.mk
+include ci.mk
 include signoff.mk

@@ -1,4 +1,4 @@
-include = "signoff/kwle.limits.toml"
+include = ["signoff/kwle.limits.toml", "signoff/kwle_power.toml"]
 design = "designs/kwle.json"
 
 [vars]

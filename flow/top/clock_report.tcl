@@ -22,6 +22,12 @@ proc report_clock_balance {file_name} {
   set top_mean [expr {[tcl::mathop::+ {*}$top] / [llength $top]}]
   puts $file [format "core_clk: %d top flops, latency mean %.1f ps, from %.1f to %.1f ps" [llength $top] $top_mean \
     [tcl::mathfunc::min {*}$top] [tcl::mathfunc::max {*}$top]]
+  set top_fast [lmap pin [all_registers -clock core_clk -clock_pins] {
+    expr {[string match u_partition_* [get_full_name $pin]] ? [continue] : [get_property $pin arrival_min_rise]}
+  }]
+  puts $file [format "core_clk top flops, early arrival at the fast corner: mean %.1f ps, from %.1f to %.1f ps" \
+    [expr {[tcl::mathop::+ {*}$top_fast] / [llength $top_fast]}] [tcl::mathfunc::min {*}$top_fast] \
+    [tcl::mathfunc::max {*}$top_fast]]
   puts $file [format "partition insertion delay %.1f ps" $insertion]
   foreach pin [get_pins u_partition_*/core_clk] {
     set arrival [get_property $pin arrival_max_rise]
@@ -31,9 +37,11 @@ proc report_clock_balance {file_name} {
 
   # through-bus stage groups
   set groups [dict create west {} middle {} east {}]
+  set fast [dict create west {} middle {} east {}]
   foreach pin [all_registers -clock xb_clk -clock_pins] {
     if {[regexp {^u_through_bus/u_\w+_(west|middle|east)/} [get_full_name $pin] -> position]} {
       dict lappend groups $position [get_property $pin arrival_max_rise]
+      dict lappend fast $position [get_property $pin arrival_min_rise]
     }
   }
   set means {}
@@ -49,6 +57,9 @@ proc report_clock_balance {file_name} {
     set spread [expr {max($spread, abs($mean - $all))}]
   }
   puts $file [format "xb_clk groups: mean %.1f ps, largest offset from it %.1f ps" $all $spread]
+  set fast_means [dict map {position arrivals} $fast {expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}}]
+  puts $file [format "xb_clk groups, early arrival at the fast corner: %s ps" \
+    [join [dict values [dict map {position mean} $fast_means {format "%s %.1f" $position $mean}]] ", "]]
   close $file
 }
 

@@ -19,13 +19,14 @@ set dbu [$block getDefUnits]
 set trunk_buffer BUFx12_ASAP7_75t_L
 set delay_buffer BUFx4_ASAP7_75t_L
 
-# Places a clock buffer at x y (um) on the input net and returns its new output net, named as the buffer.
+# Places a clock buffer at x y (um) on the input net and returns its new output net, which takes the name.
+# The buffer is named NAME_buffer, since a net and an instance of one name cannot stand in a Verilog module.
 proc add_buffer {name x y input {master ""}} {
   global block db dbu trunk_buffer
   if {$master eq ""} {
     set master $trunk_buffer
   }
-  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  set inst [odb::dbInst_create $block [$db findMaster $master] ${name}_buffer]
   [$inst findITerm A] connect $input
   set output [odb::dbNet_create $block $name]
   $output setSigType CLOCK
@@ -195,14 +196,24 @@ foreach tap [lsort -dictionary [dict keys $core_taps]] {
 dict set timing_pins registers $registers
 
 # through-bus clock trunk
-# The root buffer at the west pin drives a trunk along the center channel to one tap at each stage position.
+# The root buffer at the west pin drives a trunk along the center channel to a hub at the middle stage,
+# and from there equal branches run to the west and east taps. The middle tap is fed over a detour of the
+# same length, half a branch out and back. Every tap thus sits behind the same wire and repeaters, so the
+# three stages stay level at the fast corner too. With the middle tap balanced by delay buffers instead,
+# the fast corner had the east stage 100 ps after the middle one, and the hold buffers that this asked for
+# on the east ports broke their setup and crowded the east end of the channel.
 set xb_pin [lindex [[lindex [[$block findBTerm xb_clk] getBPins] 0] getBoxes] 0]
 set xb_y [expr {([$xb_pin yMin] + [$xb_pin yMax]) / 2.0 / $dbu}]
 set xb_root [add_buffer xb_clk_root [expr {double([$core xMin]) / $dbu}] $xb_y \
   [[$block findBTerm xb_clk] getNet]]
+set middle_x [dict get $positions middle]
+set xb_hub [add_buffer xb_clk_hub $middle_x $channel_y $xb_root]
+set branch [expr {max($middle_x - [dict get $positions west], [dict get $positions east] - $middle_x)}]
+set xb_detour [add_buffer xb_clk_detour [expr {$middle_x - $branch / 2.0}] $channel_y $xb_hub]
 set xb_nets {}
 foreach position {west middle east} {
-  set net [add_buffer xb_clk_$position [dict get $positions $position] $channel_y $xb_root]
+  set feed [expr {$position eq "middle" ? $xb_detour : $xb_hub}]
+  set net [add_buffer xb_clk_$position [dict get $positions $position] $channel_y $feed]
   move_sinks [dict get $xb_sinks $position] $net
   lappend xb_nets [$net getName]
 }
@@ -247,11 +258,11 @@ proc mean_arrival {pins} {
 # A delay buffer goes ahead of a tap, on the tap's input.
 proc add_delay {tap} {
   global block delay_buffer dbu
-  set inst [$block findInst $tap]
+  set inst [$block findInst ${tap}_buffer]
   set input [$inst findITerm A]
   set net [$input getNet]
   set count 0
-  while {[$block findInst ${tap}_delay_$count] ne "NULL"} {
+  while {[$block findNet ${tap}_delay_$count] ne "NULL"} {
     incr count
   }
   lassign [$inst getLocation] x y

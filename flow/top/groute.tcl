@@ -41,6 +41,17 @@ repair_timing -hold -hold_margin 15
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/groute_congestion_repair_timing.rpt
+
+# The routes that the repairs changed left slew violations behind, and detailed routing adds some more,
+# so the electrical repair runs once more with a margin. The hold buffers on the through-bus input ports
+# stand ahead of the slices' 256-bit load enables and cost those paths their setup, so setup is repaired
+# once more too, without removing buffers.
+estimate_parasitics -global_routing
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -sequence sizeup,swap,buffer,vt_swap
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/groute_congestion_final.rpt
 check_placement -verbose
 write_db $::env(OUTPUT)
 

@@ -71,6 +71,13 @@ $(TOP)/place.odb: $(TOP)/scan.odb flow/top/place.tcl flow/common/libraries.tcl $
 	$(OPENROAD_TOP_STAGE)
 
 # top scan chains to GDS
+# From the clock tree on, the top reads the routed partition's views, whose insertion delay and port
+# timing the tree and the repairs are balanced to. The two abstracts share one floorplan, so their LEFs
+# are the same.
+OPENROAD_TOP_ROUTED_STAGE = $(TOP_STAGE_ENV) PARTITION_ABSTRACT=$(PARTITION_VIEWS) INPUT=$< OUTPUT=$@ \
+  $(OPENROAD) -exit -no_init -threads $(NUM_CORES) $(word 2,$^) \
+  2>&1 | tee $(TOP)/logs/$(basename $(notdir $@)).log; test $${PIPESTATUS[0]} -eq 0
+
 cts-top: $(TOP)/cts.odb
 route-top: $(TOP)/route.odb
 gds-top: $(TOP)/final.gds
@@ -78,17 +85,20 @@ gds-top: $(TOP)/final.gds
 $(TOP)/stitch.odb: $(TOP)/place.odb flow/top/stitch.tcl $(TOP_SDC)
 	$(OPENROAD_TOP_STAGE)
 
-$(TOP)/cts.odb: $(TOP)/stitch.odb flow/top/cts.tcl flow/top/clock_report.tcl flow/common/libraries.tcl $(TOP_SDC)
-	$(OPENROAD_TOP_STAGE)
+$(TOP)/cts.odb: $(TOP)/stitch.odb flow/top/cts.tcl flow/top/clock_report.tcl flow/common/libraries.tcl $(TOP_SDC) \
+  $(PARTITION_VIEWS)/kwle_partition.lef
+	$(OPENROAD_TOP_ROUTED_STAGE)
 
-$(TOP)/groute.odb: $(TOP)/cts.odb flow/top/groute.tcl flow/top/clock_report.tcl $(TOP_SDC)
-	$(OPENROAD_TOP_STAGE)
+$(TOP)/groute.odb: $(TOP)/cts.odb flow/top/groute.tcl flow/top/clock_report.tcl $(TOP_SDC) \
+  $(PARTITION_VIEWS)/kwle_partition.lef
+	$(OPENROAD_TOP_ROUTED_STAGE)
 
 $(TOP)/route.odb: $(TOP)/groute.odb flow/top/route.tcl
 	$(OPENROAD_TOP_STAGE)
 
-$(TOP)/final.odb: $(TOP)/route.odb flow/top/final.tcl flow/top/clock_report.tcl $(TOP_SDC)
-	$(OPENROAD_TOP_STAGE)
+$(TOP)/final.odb: $(TOP)/route.odb flow/top/final.tcl flow/top/clock_report.tcl $(TOP_SDC) \
+  $(PARTITION_VIEWS)/kwle_partition.lef
+	$(OPENROAD_TOP_ROUTED_STAGE)
 
 # top GDS
 # KLayout reads the DEF with the LEFs named in its technology file, relative to the DEF's folder, so a copy of the
@@ -96,11 +106,11 @@ $(TOP)/final.odb: $(TOP)/route.odb flow/top/final.tcl flow/top/clock_report.tcl 
 # until then. The memories inside it have no layout in the kit.
 PARTITION_GDS ?= $(PARTITION)/final.gds
 TOP_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach flavour,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
-  $(KIT)/lef/fakeregfile_64x64.lef $(KIT)/lef/fakeram7_256x32.lef $(PARTITION_ABSTRACT)/kwle_partition.lef
+  $(KIT)/lef/fakeregfile_64x64.lef $(KIT)/lef/fakeram7_256x32.lef $(PARTITION_VIEWS)/kwle_partition.lef
 TOP_GDS_FILES = $(wildcard $(KIT)/gds/*.gds) $(wildcard $(PARTITION_GDS))
 TOP_GDS_EMPTY = fake.*$(if $(wildcard $(PARTITION_GDS)),,|kwle_partition)
 
-$(TOP)/klayout.lyt: $(KIT)/KLayout/asap7.lyt $(PARTITION_ABSTRACT)/kwle_partition.lef
+$(TOP)/klayout.lyt: $(KIT)/KLayout/asap7.lyt $(PARTITION_VIEWS)/kwle_partition.lef
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(TOP_LEFS) --reference-dir $(TOP)
 
@@ -110,10 +120,10 @@ $(TOP)/final.gds: $(TOP)/final.odb $(TOP)/klayout.lyt $(wildcard $(PARTITION_GDS
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP)/logs/gds.log; test $${PIPESTATUS[0]} -eq 0
 
 # supply feed points for the IR check, one bump grid over the M9 straps of the built mesh
-bumps-top: $(TOP)/power_sources.toml
-
-$(TOP)/power_sources.toml: $(TOP)/final.odb flow/top/bumps.tcl
-	INPUT=$< OUTPUT=$@ $(OPENROAD) -exit -no_init flow/top/bumps.tcl
+# The sign-off configuration of the top includes the committed copy, which this target writes again
+# whenever the grid moves.
+bumps-top: $(TOP)/pdn.odb flow/top/bumps.tcl
+	INPUT=$< OUTPUT=signoff/kwle_power.toml $(OPENROAD) -exit -no_init flow/top/bumps.tcl
 
 # checks on the placed top
 check-channels: $(TOP)/place.odb
