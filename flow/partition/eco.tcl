@@ -46,28 +46,10 @@ foreach inst [$block getInsts] {
 repair_design -slew_margin 20 -cap_margin 20
 
 # clock leaves
-# The leaf buffers of a few short gated branches give clock-pin slews over the kit's 60 ps at the
-# typical corner in the sign-off extraction. A leaf whose worst sink slew at the slow corner passes
-# 80 ps gets the next drive strength, which keeps its footprint close and its sinks.
-set stronger {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-  BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-foreach inst [$block getInsts] {
-  if {![string match clkbuf_leaf_* [$inst getName]]} continue
-  set worst 0.0
-  foreach load [[[$inst findITerm Y] getNet] getITerms] {
-    if {[$load isInputSignal]} {
-      set pin [get_pins -quiet "[[$load getInst] getName]/[[$load getMTerm] getName]"]
-      if {[llength $pin]} {
-        set worst [expr {max($worst, [get_property $pin slew_max])}]
-      }
-    }
-  }
-  set master [[$inst getMaster] getName]
-  if {$worst > 80.0 && [dict exists $stronger $master]} {
-    replace_cell [get_cells [$inst getName]] [dict get $stronger $master]
-    puts "eco: [$inst getName] $master to [dict get $stronger $master], worst sink slew [format %.1f $worst] ps"
-  }
-}
+# A few short gated branches give clock-pin slews over the kit's 60 ps at the typical corner in the
+# sign-off extraction. A leaf whose worst sink slew at the slow corner passes 80 ps is strengthened.
+source flow/common/clock_leaves.tcl
+strengthen_clock_leaves 80.0
 
 set changed {}
 foreach inst [$block getInsts] {
