@@ -9,6 +9,8 @@ module kwle_partition_tb;
   localparam int RESET_SETTLE = 4;
   localparam int RESET_HOLD = 4;
   localparam int RESULT_IN_FLIGHT = 4;
+  localparam int CLEAR_RESET_EARLIEST = 4;
+  localparam int CLEAR_RESET_LATEST = 40;
   localparam int MAX_WORDS = 81920;
   localparam int MAX_REPORTS = 8;
   localparam int INPUT_DELAY_PS = 60;
@@ -398,13 +400,42 @@ module kwle_partition_tb;
   endtask
 
   // reset
+  // a reset returns the partition to one state whatever it was doing, so link_ready
+  // must rise the same number of cycles after every release
+  longint release_cycle = -1;
+  bit ready_fell = 1'b0;
+  longint first_ready_offset = -1;
+  int resets_measured = 0;
+
+  always @(posedge core_clk) begin
+    if (release_cycle >= 0 && !link_ready)
+      ready_fell = 1'b1;
+    if (release_cycle >= 0 && ready_fell && link_ready) begin
+      longint offset;
+      offset = cycle - release_cycle;
+      resets_measured++;
+      $display("reset %0d: link_ready high %0d cycles after the release", resets_measured, offset);
+      if (first_ready_offset < 0)
+        first_ready_offset = offset;
+      else if (offset != first_ready_offset)
+        fail($sformatf("cycle %0d: link_ready high %0d cycles after the release of reset %0d, %0d after the first",
+                       cycle, offset, resets_measured, first_ready_offset));
+      release_cycle = -1;
+    end
+  end
+
   // ports must refuse from the cycle in which the reset has reached every flop
   // until the partition leaves reset
   task automatic apply_reset();
     monitor_on = 1'b0;
+    release_cycle = -1;
     for (int i = 0; i <= RESET_CYCLES + RESET_HOLD; i++) begin
       @(posedge core_clk);
       core_rst_n <= i >= RESET_CYCLES;
+      if (i == RESET_CYCLES) begin
+        release_cycle = cycle;
+        ready_fell = 1'b0;
+      end
       idle_link();
       scan_en <= 1'b0;
       scan_in <= '0;
@@ -432,6 +463,7 @@ module kwle_partition_tb;
       logic [2:0] kind;
       @(posedge core_clk);
       kind = 3'(random_next());
+      release_cycle = -1;
       core_rst_n <= random_range(0, 7) != 0;
       link_valid <= ready_view() && 1'(random_next());
       link_data <= random_next();
@@ -514,6 +546,8 @@ module kwle_partition_tb;
 
   task automatic run_reset();
     longint interrupt;
+    int measured;
+    int clear_reset;
     load_case("reset");
     monitor_on = 1'b0;
     random_phase = 1'b1;
@@ -528,6 +562,21 @@ module kwle_partition_tb;
     if (received_count > 0)
       $display("%0d result words before the second reset", received_count);
     random_inputs(random_range(0, 3));
+    apply_reset();
+    drive_link(link_count, watchdog_cycles);
+    wait_results(200);
+
+    // from idle, then inside the bank clear that follows a release
+    measured = resets_measured;
+    apply_reset();
+    while (resets_measured == measured)
+      @(posedge core_clk);
+    apply_reset();
+    clear_reset = random_range(CLEAR_RESET_EARLIEST, CLEAR_RESET_LATEST);
+    $display("reset %0d cycles into the clear after a reset", clear_reset);
+    repeat (clear_reset) @(posedge core_clk);
+    if (link_ready)
+      fail($sformatf("cycle %0d: link_ready high during the bank clear after a reset", cycle));
     apply_reset();
     drive_link(link_count, watchdog_cycles);
     wait_results(200);
@@ -575,6 +624,8 @@ module kwle_partition_tb;
       "group": begin
         watchdog_cycles = 400000;
         run_stream("group");
+        apply_reset();
+        run_stream("totals");
       end
       "images": begin
         watchdog_cycles = 200000;
