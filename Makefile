@@ -53,9 +53,10 @@ PARTITION_RTL := $(shell python3 -c "import json; print(*json.load(open('designs
 
 synth-partition: $(PARTITION_NETLIST)
 
-$(eval $(call content_stamp,$(PARTITION_NETLIST),$(PARTITION_RTL) flow/partition/config.mk $(KIT)/config.mk))
 # The bench runs listed in designs/kwle_partition.json do not reach synthesis, so only the RTL files count.
-$(PARTITION_NETLIST): $(PARTITION_NETLIST).inputs
+# The stamp stands outside the results folder, which clean_synth empties.
+$(eval $(call content_stamp,$(PARTITION_ORFS)/netlist,$(PARTITION_RTL) flow/partition/config.mk flow/partition/canonicalize.tcl $(KIT)/config.mk))
+$(PARTITION_NETLIST): $(PARTITION_ORFS)/netlist.inputs
 	$(ORFS_PARTITION) clean_synth
 	$(ORFS_PARTITION) synth
 	KIT=$(KIT) NETLIST=$@ $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/common/cell_count.tcl \

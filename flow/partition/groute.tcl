@@ -40,7 +40,9 @@ global_route -end_incremental -congestion_report_file $reports/congestion_repair
 
 estimate_parasitics -global_routing
 repair_timing -setup -sequence unbuffer,sizeup,swap,buffer,vt_swap
-repair_timing -hold -hold_margin 15
+# Hold at the fast corner came out 10 ps below a 15 ps margin at sign-off, and flat timing with the top
+# can read a block's hold a few ps worse again, so the margin is 20 ps.
+repair_timing -hold -hold_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
