@@ -29,6 +29,7 @@ report_worst_slack -min -digits 1
 # strengthened here once its worst sink slew at the slow corner passes 70 ps.
 source flow/common/clock_leaves.tcl
 strengthen_clock_leaves 70.0
+estimate_parasitics -global_routing
 
 # repair on routed estimates
 # The sign-off extraction reads slews about 10% above these estimates, so the repair aims 20% below
