@@ -23,19 +23,15 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# clock leaves
+# clock leaves and repair on routed estimates
 # A few short gated branches gave clock-pin slews over the kit's 60 ps at the typical corner in the
 # sign-off extraction. The global route's estimates read lower than that extraction, so a leaf is
-# strengthened here once its worst sink slew at the slow corner passes 70 ps.
+# strengthened here once its worst sink slew at the slow corner passes 70 ps, and the repair aims 20%
+# below the limits.
 source flow/common/clock_leaves.tcl
-strengthen_clock_leaves 70.0
-estimate_parasitics -global_routing
-
-# repair on routed estimates
-# The sign-off extraction reads slews about 10% above these estimates, so the repair aims 20% below
-# the limits.
-repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
+strengthen_clock_leaves 70.0
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
 
