@@ -5,14 +5,33 @@ read_db $::env(INPUT)
 set reports $::env(REPORTS)
 file mkdir $reports
 
-# filler
-# Decaps first, largest first, so that the gaps are filled with capacitance where they are wide enough.
-set fillers {}
-foreach size {10 6 4 2 1} {
-  lappend fillers DECAPx${size}_ASAP7_75t_L
+# partition master
+# The routed partition's abstract is read again under a library name of its own and every copy takes
+# its master, so that the database carries the pin and obstruction shapes of the partition that the GDS
+# holds rather than those of the abstract that the floorplan read.
+set db [ord::get_db]
+set block [ord::get_db_block]
+# The copy stays out of the DEF's folder, whose LEFs KLayout would read along with the GDS.
+file mkdir [file join [file dirname $::env(OUTPUT)] routed_partition]
+set lef [file join [file dirname $::env(OUTPUT)] routed_partition kwle_partition_routed.lef]
+file copy -force $::env(PARTITION_ABSTRACT)/kwle_partition.lef $lef
+read_lef -library $lef
+set routed [[$db findLib kwle_partition_routed] findMaster kwle_partition]
+set older [[$db findLib kwle_partition] findMaster kwle_partition]
+if {[$routed getWidth] != [$older getWidth] || [$routed getHeight] != [$older getHeight]} {
+  error "the routed partition's outline differs from the floorplan's"
 }
-lappend fillers FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
-filler_placement $fillers
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] eq $older && ![$inst swapMaster $routed]} {
+    error "[$inst getName] does not take the routed partition's master"
+  }
+}
+odb::dbLib_destroy [$db findLib kwle_partition]
+
+# filler
+# Each threshold flavour has its own implant layer, so each needs fillers of its own flavour.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement
 global_connect
 
