@@ -26,6 +26,8 @@ partition clock tree 4              2f46d45   global rt.  -0.2      -0.2      +1
 partition route 1                   2f46d45   sign-off    +7.7      0         +5.5      0         0      11,619
 top global route 5                  (older)   global rt.  not kept  not kept  not kept  4,049     n/a    not kept
 top global route 6                  fc984e5   global rt.  -48.2     -637.6    +9.2      0         n/a    not kept
+partition route 2                   24e1cf2   sign-off    +3.2      0         +10.6     0         0      11,848
+top route 8                         e1fccf8   sign-off    -55.6     not kept  met       0         4      5,254
 ==================================  ========  ==========  ========  ========  ========  ========  =====  ==========
 
 Placement runs marked "(older)" were made on the way to commit 3b51a13 with

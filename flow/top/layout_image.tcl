@@ -1,8 +1,7 @@
 read_db $::env(INPUT)
 
 # routed top: signal and clock wiring over the partitions' outlines, without the power mesh
-save_image -width 2000 \
+save_image -width 1200 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
-  -display_option {Misc/Instances/Physical false} \
   $::env(OUTPUT)

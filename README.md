@@ -10,78 +10,82 @@ image's tiles into 48 prefix-code groups, and the through-bus of the JPEG
 decode cluster. It is implemented on ASAP7 at 943 ps (1.06 GHz, SS, 0.63 V,
 100 C) on a reduced kit without the withdrawn 128x64 macros.
 
-![routed partition](runs/images/partition_routed.png)
+![routed top](runs/images/top_routed.png)
 
-The block is not signed off. The partition is routed to GDS and has had one
-full sign-off run (SIGNOFF FAIL, with every failed item listed in
-`signoff/pending`). The top is through its clock trees and global routing;
-its detailed routing, GDS and full sign-off run are open.
+The block is not signed off. Both levels are routed to GDS and each has had
+one full sign-off run, with every failed item listed in `signoff/pending`.
+The partition's run (route 2) gives SIGNOFF OPEN: 25 checks pass and only the
+VSS drop (0.511%), three data slews and one clock-pin slew stay open. The
+top's run (route 8, on the route 2 partition) gives SIGNOFF FAIL with the
+misses listed below.
+
+RTL freeze is declared at this commit: the RTL is frozen as it stands (last
+changed in commit 0d0c52e). At the specification's 54% the frozen netlist of
+partition route 2 (12,056 um2 of cells and taps, 6,905 um2 of macros) needs
+a core of 221.94 x 158.22 um, which gives a partition outline of
+224.10 x 160.38 um. Route 2 itself is still built in the 213.246 x 160.38 um
+slot of the top's current floorplan, at 56.79% (the own check fails, listed
+below), so the next pass rebuilds both levels at the frozen outline. Later
+RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets and measured results
 
-Partition figures come from the full sign-off run of partition route 1
-(`runs/partition-route-1.rst`), made from commit 2f46d45 of the flow and RTL
-and judged on commit d335abe. Timing there is extracted, with propagated
-clocks, 5% OCV and the specification's uncertainties. Top timing figures are
-from top global route 6 (`runs/top-clock-tree-and-route.rst`, commit
-fc984e5), with the trees built and the partition's estimated views; the
-channel and size figures are still those of top placement 2 on commit
-3b51a13. Bench figures are from commit 5a9ea3b.
+Partition figures come from the full sign-off run of partition route 2
+(`runs/partition-route-2.rst`, flow of commit 24e1cf2, judged and recorded
+with the pending list of commit 8659770). Top figures come from the full
+sign-off run of top route 8 (`runs/top-route-8.rst`, the top's flow of
+commit e1fccf8 through detailed routing and of commit 24e1cf2 for its final
+stage). Timing is extracted, with propagated clocks, 5% OCV and the
+specification's uncertainties. Bench figures are from commit 85b2b83.
 
 | Target | Goal | Measured | Source |
 |---|---|---|---|
-| core clock, partition | 943 ps, SS and FF | setup +7.7 ps (SS), hold +5.5 ps (FF), both modes | partition route 1, signoff `slack` |
-| core clock, top | 943 ps | setup +0.5 ps, hold +15.0 ps at global route | top global route 6 |
-| through-bus clock | 1,000 ps | setup -48.2 ps (57 endpoints), hold +9.2 ps at global route | top global route 6 |
-| through-bus stage groups | within 30 ps of their mean | 18.8 ps | top global route 6 |
-| fabric clock | 2,500 ps | setup +1,059.1 ps, hold +15.6 ps at global route | top global route 6 |
+| core clock, partition | 943 ps, SS and FF | setup +3.2 ps (SS), hold +10.6 ps, both modes | partition route 2, signoff `slack` |
+| through-bus clock, top | 1,000 ps | setup -55.6 ps (68 endpoints, `xbw_rd_ready` into the west read slice) | top route 8, signoff `slack` |
+| core and fabric clocks, top | 943 ps, 2,500 ps | met at every corner | top route 8, signoff `slack` |
+| through-bus stage groups | within 30 ps of their mean | 5.6 ps at global route | top route 8, `groute_balance.rpt` |
 | tile time | at most 3,200 cycles | 2,503 | partition bench, `+test=workload` |
 | bin-update latency | at most 4 cycles | 4 | partition bench, `+test=latency` |
 | search rate | at least 640 pixels per 1,000 cycles | 795 | top bench, `+test=workload` |
-| partition utilization | 54% (52% to 56%) | 55.46% | `make check-utilization`, partition route 1 |
+| partition utilization | 54% (52% to 56%) | 56.79% (fails) | `make check-utilization`, partition route 2 |
 | plain top channels | at most 12 um | 9.4 to 9.5 um | `scripts/check_channels.tcl`, top placement 2 |
-| SLVT share | at most 35% of cells | partition 16.16% (route 1), top 23.9% (placement) | `make check-vt-partition`, placement logs |
-| static IR drop | 0.5% partition, 2.0% top | partition 0.73% (VSS), top not run | partition route 1, signoff `ir` |
-| slew, capacitance | Liberty's limits | partition: 18 data pins at up to 352 ps (320), 4 clock pins at 74.3 ps (60) | partition route 1 |
+| SLVT share | at most 35% of cells | partition 15.41% (route 2) | `make check-vt-partition` |
+| static IR drop | 0.5% partition, 2.0% top | partition VDD 0.29%, VSS 0.511%; top VDD 0.68%, VSS 0.64% at the bump feed points | signoff `ir` |
+| slew | Liberty's limits | partition 3 data pins at up to 339 ps (320), 1 clock pin at 85.1 ps at TT (60); top 189 pins at up to 445 ps | signoff `electrical`, `clocks` |
 | coverage | 90% lines and branches | partition 100% and 99.8%, top 99.6% and 99.3% | signoff `coverage` |
-| size, partition | about 26,000 cells | 83,807 placed and routed (72,048 logic cells after synthesis) | partition route 1 |
-| size, top | about 16,000 cells | 32,108 placed | top placement 2 |
+| size, partition | about 26,000 cells | 80,143 after synthesis | partition route 2 |
+| size, top | about 16,000 cells | 39,544 placed and routed | top route 8 |
 | withdrawn 128x64 macros | none read | none in the 314 files read | `scripts/check_kit.py` |
 
 ## Closed and open
 
 Closed: the specification, interface specification and design review; the
-reference model; the RTL at both levels; the benches, coverage and the mutant draws at both levels, all run in CI; the
-partition through scan stitching (24 chains of 521 flops), clock tree, global
-and detailed routing (0 violations), fill and GDS; the partition's hand-off
-views (abstract LEF, Liberty for SS, TT and FF written one corner a session
-from constraints without `set_driving_cell`, netlist, SPEF, SDC, pin order);
-in the partition's full sign-off run: timing in both modes at every corner,
-equivalence, gate simulation, structure, crossings, placement, routing, grid,
-DRC, LVS, power and the bench goals; the project's scan shift simulation
-(24 of 24 chains on the final partition) and four-state reset simulation at
-both levels.
+reference model; the RTL (frozen); the benches, coverage and the mutant draws
+at both levels, all run in CI; the partition through scan stitching, clock
+tree, routing (0 violations), fill, GDS and hand-off views, and in its full
+sign-off run every check but the four open items; the top through scan
+stitching, clock trees, routing, fill and GDS assembled with the partition's,
+and in its full sign-off run DRC, IR drop at the bump feed points, power,
+grid, clocks, corners, equivalence, coverage, mutants and the bench.
 
 Open, with figures in `signoff/pending`:
 
-- Partition slews: 18 data pins and 4 clock pins. The ECO stage that repairs
-  them (`make eco-partition`) stops in detailed routing (DRT-1231) and is not
-  yet part of the chain.
-- Partition IR drop, 0.61% and 0.73% against 0.5%: the grid needs denser
-  straps from the floorplan stage.
-- The `rtl` check of the partition leaves 600 register next states unproved
-  with 644 registers unmatched, while equivalence to synthesis and gate
-  simulation pass.
-- The top: the `xb_clk` setup misses at global route, detailed routing, GDS
-  assembled with the partition's, its full sign-off run with the bump feed
-  points, the flat timing across the hierarchy and the top's scan shift run
-  on the routed database.
-- The size against the plan's estimates (`scripts/check_counts.py` fails):
-  about 77,000 placed cells a partition and 32,000 at the top against 26,000
-  and 16,000, with `BANKS` kept at 14 (`runs/partition-first-synthesis.rst`).
-- The flow-only multicycle path on `scan_en` in
-  `constraints/kwle_partition.sdc` has a written reason but no proof.
-- RTL freeze has not been declared.
+- Partition: VSS drop 0.511% at a clock root buffer, three data slews and
+  one clock-pin slew, and the utilization of 56.79% in the top's slot.
+- Top: the gate-level runs on the synthesized netlist stop on the
+  partition's link-to-S1 assertion (not yet diagnosed); 232 register next
+  states unproved by the `rtl` check (the top synthesis lacks the partition's
+  one-flop-per-word setting); 45 unread AHB inputs and 240 crossings not yet
+  listed; two nets shorted to a partition's VDD pin on M6 (4 router
+  violations left by route 8); `xbw_rd_ready` setup (-55.6 ps) and 189 slews
+  in the through-bus slices; the `levels` check, since the partition's run
+  judged its GDS only after the top's run had started; no recorded figures.
+- Not run on the routed top: flat timing across the hierarchy and the top's
+  scan shift simulation. The top power counts the partitions only by their
+  Liberty views, so its IR figure is an estimate.
+- The size against the plan's estimates (`scripts/check_counts.py` fails).
+- The flow-only multicycle path on `scan_en` and the top's false paths on the
+  scan ports in function mode have written reasons but no proof.
 
 ## Using the repository
 
