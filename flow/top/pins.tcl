@@ -50,11 +50,14 @@ proc on_track {position offset pitch} {
 
 # north edge on M7
 # core_clk sits at the middle, over the plain channel between partitions 1 and 2, where its trunk runs down
-# to the center channel. Inputs from the NoC go west of it and results east, scan ports outermost.
+# to the center channel. Inputs from the NoC go west of it and results east, scan ports outermost. The
+# results stand next to the middle, above the collector, which takes words from both link branches. With
+# the AHB ports between, the results began 113 um east of the middle, and the placer drew the collector's
+# FIFO up the plain channel between partitions 2 and 3 toward them.
 set north_west [ports {core_rst_n noc_in_ready noc_in_valid noc_in_data* scan_en scan_in*}]
-set north_east [ports {fab_clk fab_rst_n ahb_hsel ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot*
-  ahb_hmastlock ahb_hready ahb_haddr* ahb_hwdata* ahb_hreadyout ahb_hresp ahb_hrdata* noc_out_ready noc_out_valid
-  noc_out_data* scan_out*}]
+set north_east [ports {noc_out_ready noc_out_valid noc_out_data* fab_clk fab_rst_n ahb_hsel ahb_htrans* ahb_hwrite
+  ahb_hsize* ahb_hburst* ahb_hprot* ahb_hmastlock ahb_hready ahb_haddr* ahb_hwdata* ahb_hreadyout ahb_hresp
+  ahb_hrdata* scan_out*}]
 set m7_pitch 0.064
 set m7_offset 0.016
 set corner 5.0

@@ -102,6 +102,12 @@ repair_design
 repair_timing -setup -sequence unbuffer,sizeup,swap,buffer,vt_swap
 
 # detailed placement
+# Repair puts buffers on the Steiner trees of nets that cross the partitions, and the legalizer moves
+# those up to 82 um into a channel, which turned +0.5 ps into -48 ps. Setup is repaired once more on
+# the legal positions.
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -sequence sizeup,swap,buffer,vt_swap
 detailed_placement
 optimize_mirroring
 check_placement -verbose
