@@ -4,7 +4,7 @@ PYTHON ?= python3
 OPENROAD ?= openroad
 NUM_CORES ?= 4
 
-.PHONY: kit check-kit synth-partition floorplan-partition place-partition cts-partition route-partition gds-partition views-partition \
+.PHONY: kit check-kit synth-partition floorplan-partition place-partition cts-partition route-partition eco-partition gds-partition views-partition \
   image-partition check-partition early-partition
 
 # content stamps
@@ -93,18 +93,17 @@ $(eval $(call partition_stage,$(PARTITION)/scan.odb,$(PARTITION)/pdn.odb,flow/pa
 $(eval $(call partition_stage,$(PARTITION)/place.odb,$(PARTITION)/scan.odb,flow/partition/place.tcl,$(COMMON_TCL) $(PARTITION_SDC)))
 $(eval $(call partition_stage,$(PARTITION)/stitch.odb,$(PARTITION)/place.odb,flow/partition/stitch.tcl,$(COMMON_TCL)))
 $(eval $(call partition_stage,$(PARTITION)/cts.odb,$(PARTITION)/stitch.odb,flow/partition/cts.tcl,$(COMMON_TCL) $(PARTITION_SDC)))
-$(eval $(call partition_stage,$(PARTITION)/groute.odb,$(PARTITION)/cts.odb,flow/partition/groute.tcl,$(COMMON_TCL) $(PARTITION_SDC) flow/common/clock_leaves.tcl))
+$(eval $(call partition_stage,$(PARTITION)/groute.odb,$(PARTITION)/cts.odb,flow/partition/groute.tcl,$(COMMON_TCL) $(PARTITION_SDC) flow/common/clock_drivers.tcl))
 $(eval $(call partition_stage,$(PARTITION)/route.odb,$(PARTITION)/groute.odb,flow/partition/route.tcl,$(COMMON_TCL)))
-# slew repair on the extracted routed database
-# Not yet part of the chain: its detailed route stops on a neighbour's pin (DRT-1231), so the final
-# database and GDS are still made from the routed database.
-.PHONY: eco-partition
+# repair on the extracted routed database
+# The repair reads the sign-off command's extraction of the routed database, whose slews the flow's
+# own extraction reads lower. Not yet part of the chain: its detailed route walks the whole partition
+# again at 30 GB, about 23 minutes an iteration on 4 threads, so the final database and GDS are still
+# made from the routed database.
 eco-partition: $(PARTITION)/eco.odb
 
-# The repair reads the sign-off command's extraction of the routed database, whose slews the flow's
-# own extraction reads lower.
 ECO_PARASITICS := $(PARTITION)/eco-parasitics
-$(eval $(call content_stamp,$(PARTITION)/eco.odb,$(PARTITION)/route.odb flow/partition/eco.tcl $(COMMON_TCL) $(PARTITION_SDC) flow/common/clock_leaves.tcl))
+$(eval $(call content_stamp,$(PARTITION)/eco.odb,$(PARTITION)/route.odb flow/partition/eco.tcl $(COMMON_TCL) $(PARTITION_SDC) flow/common/clock_drivers.tcl))
 $(PARTITION)/eco.odb: $(PARTITION)/eco.odb.inputs
 	signoff run signoff/kwle_partition.toml --only parasitics -D odb=$(PARTITION)/route.odb --out $(ECO_PARASITICS)
 	$(STAGE_ENV) INPUT=$(PARTITION)/route.odb OUTPUT=$@ SPEF_SLOW=$(ECO_PARASITICS)/parasitics/SS.spef \

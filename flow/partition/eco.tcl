@@ -6,6 +6,8 @@ set_propagated_clock [all_clocks]
 set reports $::env(REPORTS)
 file mkdir $reports
 set block [ord::get_db_block]
+source $kit/setRC.tcl
+set_wire_rc -clock -layer M5
 set_dont_use $::env(DONT_USE)
 
 # The tree builder escapes the slashes of a module path in the names that it makes, and the SPEF
@@ -34,78 +36,160 @@ if {[info exists ::env(SPEF_SLOW)]} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $kit/rcx_patterns.rules
 }
-report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical_before.rpt
 
-# slew and capacitance repair
-# Only cells that the repair adds or resizes move: every other instance is locked around the legalizer.
+proc report_eco {reports stage} {
+  report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical_$stage.rpt
+  report_worst_slack -max -digits 1 > $reports/eco_wns_$stage.rpt
+  report_worst_slack -min -digits 1 > $reports/eco_hold_$stage.rpt
+  report_tns -digits 1 > $reports/eco_tns_$stage.rpt
+}
+report_eco $reports before
+
+# routing layers, as at global route
+set_routing_layers -signal M2-M6 -clock M4-M6
+set_global_routing_layer_adjustment M2-M6 0.25
+
+# repairs
+# A net that a repair changes is estimated from its Steiner tree, and every other net keeps the
+# extraction. The guides stored with the routed database do not connect every pin of some nets, so
+# a buffer tree built from the global routes stops with RSZ-0074.
 global_route -start_incremental
+est::set_parasitics_src placement
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  dict set before [$inst getName] [list [[$inst getMaster] getName] $nets]
 }
-repair_design -slew_margin 20 -cap_margin 20
 
-# clock leaves
-# A few short gated branches give clock-pin slews over the kit's 60 ps at the typical corner in the
-# sign-off extraction. A leaf whose worst sink slew at the slow corner passes 80 ps is strengthened.
-source flow/common/clock_leaves.tcl
-strengthen_clock_leaves 80.0
+# The sign-off run of route 4 passed every check but one clock pin at 69.5 ps at the typical corner,
+# under a gated branch's upper buffer that drives ten flops directly, which the global-route stage
+# does not size because it is no leaf buffer. Every tree buffer whose worst sink slew at the slow corner
+# passes the global-route stage's 55 ps is strengthened.
+source flow/common/clock_drivers.tcl
+strengthen_clock_drivers 55.0
 
-set changed {}
+# The other repairs take only what sign-off would fail, so that the routed database changes no more
+# than it must. Setup keeps to moves that need no buffer tree, because repair_timing switches to
+# estimates from the global routes when it finds the database routed.
+repair_design
+repair_timing -setup -sequence sizeup,swap,vt_swap
+repair_timing -hold
+report_eco $reports repaired
+
+# placement of the changed cells
+# Only cells that the repairs add or resize move, and all their nets are routed again. A cell whose
+# pins the repairs reconnect (a load behind a new hold buffer, a swapped pin) keeps its place, and
+# only the nets of those pins are routed again, so that its clock net keeps its wires.
+set nets {}
+set resized 0
+set reconnected 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
+  set now {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend now [expr {$net eq "NULL" ? "" : [$net getName]}]
   }
-}
-puts "eco: [llength $changed] cells added or resized"
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-    $inst setPlacementStatus PLACED
-  }
-}
-
-# wires of every net that touches a changed cell, or a cell beside one, are routed again
-# With only the changed cells' nets torn up, the router stopped on an untouched neighbour's pin that
-# the new cells had left without an access point (DRT-1231).
-set reach [expr {3 * [$block getDefUnits]}]
-set touched $changed
-foreach inst $changed {
-  set box [$inst getBBox]
-  set left [expr {[$box xMin] - $reach}]
-  set bottom [expr {[$box yMin] - $reach}]
-  set right [expr {[$box xMax] + $reach}]
-  set top [expr {[$box yMax] + $reach}]
-  foreach other [$block getInsts] {
-    set other_box [$other getBBox]
-    if {[$other_box xMax] >= $left && [$other_box xMin] <= $right && [$other_box yMax] >= $bottom
-        && [$other_box yMin] <= $top && ![[$other getMaster] isBlock]} {
-      lappend touched $other
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    incr resized
+    set routed_again [$inst getITerms]
+  } else {
+    set routed_again {}
+    foreach iterm [$inst getITerms] old [lindex [dict get $before $name] 1] new $now {
+      if {$old ne $new} {
+        lappend routed_again $iterm
+      }
+    }
+    if {[llength $routed_again]} {
+      incr reconnected
+    }
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
     }
   }
-}
-set nets {}
-foreach inst $touched {
-  foreach iterm [$inst getITerms] {
+  foreach iterm $routed_again {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
       dict set nets [$net getName] $net
     }
   }
 }
+puts "eco: $resized cells added or resized, $reconnected reconnected"
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+set repaired [dict size $nets]
+
+# The router reads a stored wire that enters a pin across a gcell line as two segments split on that
+# line. A tile whose edge is the line then finds the pin through the first segment but none of the
+# pin's access points, which lie past the line, and stops with DRT-1231 even far from any change.
+# Every net with a wire point on a gcell line inside one of its own pins is therefore routed again.
+set grid [$block getGCellGrid]
+set lines_x {}
+foreach x [$grid getGridX] {
+  dict set lines_x $x 1
+}
+set lines_y {}
+foreach y [$grid getGridY] {
+  dict set lines_y $y 1
+}
+# wire decoder opcodes: 4 point, 5 point with extension, 12 end
+set decoder [odb::dbWireDecoder]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $nets [$net getName]]} {
+    continue
+  }
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != 12} {
+    if {$opcode != 4 && $opcode != 5} {
+      continue
+    }
+    lassign [$decoder getPoint] x y
+    if {![dict exists $lines_x $x] && ![dict exists $lines_y $y]} {
+      continue
+    }
+    foreach pin $pins {
+      lassign $pin left bottom right top
+      if {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top} {
+        dict set nets [$net getName] $net
+        break
+      }
+    }
+    if {[dict exists $nets [$net getName]]} {
+      break
+    }
+  }
+}
+puts "eco: $repaired nets of changed cells and [expr {[dict size $nets] - $repaired}] nets split inside a pin to route again"
 foreach net [dict values $nets] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: [dict size $nets] nets to route again"
+
+# routing
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -or_seed 42 -verbose 1
 if {![design_is_routed]} {
   error "unrouted nets remain after the ECO"
+}
+if {[drt::detailed_route_num_drvs] > 0} {
+  error "[drt::detailed_route_num_drvs] routing violations remain after the ECO"
 }
 write_db $::env(OUTPUT)

@@ -26,13 +26,14 @@ report_worst_slack -min -digits 1
 # clock leaves and repair on routed estimates
 # A few short gated branches gave clock-pin slews over the kit's 60 ps at the typical corner in the
 # sign-off extraction. The global route's estimates read lower than that extraction (a leaf estimated
-# under 70 ps at the slow corner reached 85 ps at the typical corner after routing), so a leaf is
-# strengthened here once its worst sink slew at the slow corner passes 55 ps, and the repair aims 20%
-# below the limits.
-source flow/common/clock_leaves.tcl
+# under 70 ps at the slow corner reached 85 ps at the typical corner after routing), so a tree buffer
+# is strengthened here once the worst slew on the clock pins that it drives passes 55 ps at the slow
+# corner, and the repair aims 20% below the limits. Upper buffers of a gated branch count too, since
+# some drive flops directly (69.5 ps at the typical corner on route 4).
+source flow/common/clock_drivers.tcl
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
-strengthen_clock_leaves 55.0
+strengthen_clock_drivers 55.0
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
 
