@@ -676,7 +676,7 @@ is about 40 um wide. It holds the three through-bus stage groups, the
 distributor with its two link branches, the collector, the grouping controller,
 the register file and the crossing. Plain channels, between partitions and along
 the die edges, are at most 12 um wide, and the north one holds the port
-buffers. The die is about 900 x 376 um. The top routes on M1 to M7, and M8 and
+buffers. The die is 943.488 x 375.84 um. The top routes on M1 to M7, and M8 and
 M9 carry power.
 
 =====  ===================================================================  =====
@@ -690,7 +690,11 @@ east   ``xbe_*``                                                            516
 
 NoC and AHB nets run from the north pins to the center channel on M7 over the
 north-row partitions, which route only up to M6, and in the plain channels. The
-north edge gives 1.27 um per pin and the west edge 0.73 um per pin. A partition
+north edge gives 1.27 um per pin and the west edge 0.73 um per pin. On the
+north edge ``core_clk`` stands at the middle. The NoC input pins run west from
+it, and the result pins east, next to it, so that the collector stays in the
+middle of the center channel between the two link branches. The AHB-Lite pins
+follow east of the results, and the scan pins stand outermost on both sides. A partition
 has 126 pins on its 224 um pin edge.
 
 Clock trees, power and scan

@@ -57,8 +57,12 @@ report_clock_slack $reports/groute_clocks_before_repair.rpt
 puts [string trim [read [open $reports/groute_clocks_before_repair.rpt]]]
 
 # repair with global route parasitics
-# Each repair moves cells, so their nets are routed again incrementally.
+# Each repair moves cells, so their nets are routed again incrementally. The collector's gated leaves
+# reached 114 ps at the typical corner after routing, so a leaf is strengthened once its worst sink slew
+# at the slow corner passes 55 ps, as in the partition.
+source flow/common/clock_leaves.tcl
 repair_design
+strengthen_clock_leaves 55.0
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/groute_congestion_repair_design.rpt

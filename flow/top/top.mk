@@ -1,4 +1,4 @@
-.PHONY: abstract-partition synth-top floorplan-top place-top cts-top route-top gds-top bumps-top early-top image-top image-routed-top \
+.PHONY: abstract-partition synth-top floorplan-top place-top cts-top route-top eco-top gds-top bumps-top early-top image-top image-routed-top \
   check-channels check-counts
 
 # partition abstract
@@ -81,6 +81,7 @@ OPENROAD_TOP_ROUTED_STAGE = $(TOP_STAGE_ENV) PARTITION_ABSTRACT=$(PARTITION_VIEW
 
 cts-top: $(TOP)/cts.odb
 route-top: $(TOP)/route.odb
+eco-top: $(TOP)/eco.odb
 gds-top: $(TOP)/final.gds
 
 $(TOP)/stitch.odb: $(TOP)/place.odb flow/top/stitch.tcl $(TOP_SDC)
@@ -90,12 +91,27 @@ $(TOP)/cts.odb: $(TOP)/stitch.odb flow/top/cts.tcl flow/top/clock_report.tcl flo
   $(PARTITION_VIEWS)/kwle_partition.lef
 	$(OPENROAD_TOP_ROUTED_STAGE)
 
-$(TOP)/groute.odb: $(TOP)/cts.odb flow/top/groute.tcl flow/top/clock_report.tcl $(TOP_SDC) \
+$(TOP)/groute.odb: $(TOP)/cts.odb flow/top/groute.tcl flow/top/clock_report.tcl flow/common/clock_leaves.tcl $(TOP_SDC) \
   $(PARTITION_VIEWS)/kwle_partition.lef
 	$(OPENROAD_TOP_ROUTED_STAGE)
 
 $(TOP)/route.odb: $(TOP)/groute.odb flow/top/route.tcl
 	$(OPENROAD_TOP_STAGE)
+
+# repair on the sign-off extraction of the routed database
+# The global route's estimates of the long channel nets read far lighter than the extraction, so the
+# last slew, setup, hold and clock-pin misses are repaired on it and only the changed nets are routed
+# again. Not yet part of the chain: the detailed route of even a small change walks the whole die, at
+# about half an hour an iteration, so the final database is still made from the routed one.
+TOP_ECO_PARASITICS := $(TOP)/eco-parasitics
+
+$(TOP)/eco.odb: $(TOP)/route.odb flow/top/eco.tcl flow/common/libraries.tcl flow/common/clock_drivers.tcl $(TOP_SDC) \
+  $(PARTITION_VIEWS)/kwle_partition.lef
+	signoff run signoff/kwle.toml --only parasitics -D odb=$(TOP)/route.odb --out $(TOP_ECO_PARASITICS)
+	$(TOP_STAGE_ENV) PARTITION_ABSTRACT=$(PARTITION_VIEWS) INPUT=$< OUTPUT=$@ \
+	  SPEF_SLOW=$(TOP_ECO_PARASITICS)/parasitics/SS.spef SPEF_FAST=$(TOP_ECO_PARASITICS)/parasitics/FF.spef \
+	  $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/top/eco.tcl \
+	  2>&1 | tee $(TOP)/logs/eco.log; test $${PIPESTATUS[0]} -eq 0
 
 $(TOP)/final.odb: $(TOP)/route.odb flow/top/final.tcl flow/top/clock_report.tcl $(TOP_SDC) \
   $(PARTITION_VIEWS)/kwle_partition.lef

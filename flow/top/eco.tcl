@@ -1,0 +1,204 @@
+source flow/common/libraries.tcl
+read_liberty -corner slow $::env(PARTITION_ABSTRACT)/kwle_partition_SS.lib
+read_liberty -corner fast $::env(PARTITION_ABSTRACT)/kwle_partition_FF.lib
+read_db $::env(INPUT)
+set ::clock_tree_built 1
+read_sdc constraints/kwle.sdc
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+set reports $::env(REPORTS)
+file mkdir $reports
+set block [ord::get_db_block]
+source $kit/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $::env(DONT_USE)
+set_max_fanout 24 [current_design]
+
+# The tree builder escapes the slashes of a module path in the names that it makes, and the SPEF
+# names them plainly, so those names take the plain slash before the parasitics are read.
+foreach object [concat [$block getInsts] [$block getNets]] {
+  if {[regsub -all {\\/} [$object getName] / plain]} {
+    $object rename $plain
+  }
+}
+
+# parasitics
+# The global route's estimates of the long channel nets read far below the sign-off extraction (a
+# repeater input estimated under the limit reached 481 ps, and +0.2 ps of setup became -103.5 ps),
+# so the repairs read that extraction of the routed database.
+proc read_signoff_parasitics {corner spef} {
+  set file [open $spef]
+  while {[gets $file line] >= 0 && ![regexp {^\*DIVIDER\s+(\S)} $line -> divider]} {}
+  close $file
+  sta::set_path_divider $divider
+  read_spef -corner $corner $spef
+  sta::set_path_divider /
+}
+read_signoff_parasitics slow $::env(SPEF_SLOW)
+read_signoff_parasitics fast $::env(SPEF_FAST)
+
+proc report_eco {reports stage} {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical_$stage.rpt
+  report_worst_slack -max -digits 1 > $reports/eco_wns_$stage.rpt
+  report_worst_slack -min -digits 1 > $reports/eco_hold_$stage.rpt
+  report_tns -digits 1 > $reports/eco_tns_$stage.rpt
+  report_clock_min_period > $reports/eco_period_$stage.rpt
+  report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 > $reports/eco_paths_$stage.rpt
+  report_checks -path_delay min -corner fast -group_path_count 5 -fields {fanout cap slew} -digits 1 \
+    > $reports/eco_hold_paths_$stage.rpt
+  foreach report [list eco_wns_$stage eco_tns_$stage eco_hold_$stage] {
+    puts "$report: [string trim [read [open $reports/$report.rpt]]]"
+  }
+}
+report_eco $reports before
+
+# routing layers, as at global route
+set_routing_layers -signal M2-M8 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M8 1.0
+
+# repairs
+# A net that a repair changes is estimated from its Steiner tree, and every other net keeps the
+# extraction.
+global_route -start_incremental
+est::set_parasitics_src placement
+set before {}
+foreach inst [$block getInsts] {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  dict set before [$inst getName] [list [[$inst getMaster] getName] $nets]
+}
+
+repair_design -slew_margin 20 -cap_margin 20
+
+# The collector's leaves gave clock-pin slews up to 114 ps at the typical corner. A tree buffer whose
+# worst sink slew at the slow corner passes 55 ps is strengthened, as in the partition.
+source flow/common/clock_drivers.tcl
+strengthen_clock_drivers 55.0
+
+repair_timing -setup -sequence sizeup,swap,buffer,vt_swap
+# The kit's HB cells give the most delay for their area, so the hold repair alone may use them.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin 15
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+
+# The hold buffers can load a net past the slew limit, so the electrical repair runs once more.
+repair_design -slew_margin 20 -cap_margin 20
+report_eco $reports repaired
+
+# placement of the changed cells
+# Only cells that the repairs add or resize move, and all their nets are routed again. A cell whose
+# pins the repairs reconnect keeps its place, and only the nets of those pins are routed again, so
+# that its clock net keeps its wires.
+set nets {}
+set resized 0
+set reconnected 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend now [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    incr resized
+    set routed_again [$inst getITerms]
+  } else {
+    set routed_again {}
+    foreach iterm [$inst getITerms] old [lindex [dict get $before $name] 1] new $now {
+      if {$old ne $new} {
+        lappend routed_again $iterm
+      }
+    }
+    if {[llength $routed_again]} {
+      incr reconnected
+    }
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  foreach iterm $routed_again {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+puts "eco: $resized cells added or resized, $reconnected reconnected"
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+set repaired [dict size $nets]
+
+# The router reads a stored wire that enters a pin across a gcell line as two segments split on that
+# line, and a tile whose edge is the line then finds none of the pin's access points (DRT-1231), even
+# far from any change. Every net with a wire point on a gcell line inside one of its own pins is
+# therefore routed again.
+set grid [$block getGCellGrid]
+set lines_x {}
+foreach x [$grid getGridX] {
+  dict set lines_x $x 1
+}
+set lines_y {}
+foreach y [$grid getGridY] {
+  dict set lines_y $y 1
+}
+# wire decoder opcodes: 4 point, 5 point with extension, 12 end
+set decoder [odb::dbWireDecoder]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $nets [$net getName]]} {
+    continue
+  }
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != 12} {
+    if {$opcode != 4 && $opcode != 5} {
+      continue
+    }
+    lassign [$decoder getPoint] x y
+    if {![dict exists $lines_x $x] && ![dict exists $lines_y $y]} {
+      continue
+    }
+    foreach pin $pins {
+      lassign $pin left bottom right top
+      if {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top} {
+        dict set nets [$net getName] $net
+        break
+      }
+    }
+    if {[dict exists $nets [$net getName]]} {
+      break
+    }
+  }
+}
+puts "eco: $repaired nets of changed cells and [expr {[dict size $nets] - $repaired}] nets split inside a pin to route again"
+foreach net [dict values $nets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+
+# routing
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+set_routing_layers -signal M1-M7
+detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+if {![design_is_routed]} {
+  error "unrouted nets remain after the ECO"
+}
+if {[drt::detailed_route_num_drvs] > 0} {
+  error "[drt::detailed_route_num_drvs] routing violations remain after the ECO"
+}
+write_db $::env(OUTPUT)

@@ -88,12 +88,13 @@ which is the project's sign-off tool.
 | `make ci` | the checks run on every change (the test command), about 19 minutes on 4 threads |
 | `make kit` | the reduced kit under `build/kit`, without the 128x64 macros |
 | `make place-partition` | partition synthesis, floorplan and placement |
-| `make gds-partition` | the partition through scan stitching, clock tree, routing, fill and GDS |
+| `make gds-partition` | the partition through scan stitching, clock tree, routing, the repair on its extracted routed database, fill and GDS |
 | `make views-partition` | the partition's hand-off views |
 | `make handoff` | the hand-off views of both levels in `build/handoff` |
 | `make pin-tables` | the pin tables of both levels in `doc/` |
 | `make signoff` | both levels to GDS, the `signoff` command at both levels and the project's own checks (hours) |
 | `make place-top` | partition abstract, top synthesis, floorplan and placement |
+| `make gds-top` | the top through scan stitching, clock tree, routing, the repair on its extracted routed database, fill and GDS |
 | `python3 model/make_cases.py` | regenerates the test cases in `tests/cases` |
 
 `build/` holds every result and is not committed.
