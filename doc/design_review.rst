@@ -36,7 +36,8 @@ hold cost at the fast corner.
      - Grids sized for the Liberty power plus 1.6 mW. The 64x64 wrapper gates
        the read and write clocks of each macro with their enables. The IR
        limit is split 0.5% in the partition and 2.0% at the top.
-     - signoff IR and power checks at both levels (planned)
+     - signoff IR and power checks at both levels: partition routes 3 and 4
+       (VSS 0.319% and 0.310%), top route 10 (VDD 1.27%, 1,373 mW), all pass
    * - R2
      - Pass 1 took the tile macro's single port every fourth cycle while the
        next words arrived. The load stretched to about 396 cycles and the block
@@ -88,8 +89,8 @@ hold cost at the fast corner.
      - serious
      - All banks are cleared on leaving reset and at each switch between search
        and grouping, with ``link_ready`` low until the clear ends.
-     - partition bench ``+test=reset`` from a random start (passes), four-state
-       reset simulation (planned)
+     - partition bench ``+test=reset`` from a random start and the four-state
+       reset simulation (``make check-xcheck``), both pass
    * - R8
      - A fabric or core reset alone leaves the toggle handshake of the control
        crossing out of step. The core reloads reset values in the middle of a
@@ -133,8 +134,8 @@ hold cost at the fast corner.
        0.13 um² per cell, die about 555 x 375 um. The first synthesis moves the
        partition to about 213 x 160 um and the die to about 900 x 376 um
        (R14).
-     - floorplan and placement runs of both levels (both placed), utilization
-       check at the routed partition (planned)
+     - floorplan and placement runs of both levels, utilization check at the
+       routed partition (54.49% on route 3, 54.59% on route 4), both pass
    * - R13
      - Partition chains of up to about 545 flops, joined in pairs at the top,
        exceed the 1,000-flop chain limit.
@@ -205,8 +206,8 @@ hold cost at the fast corner.
        command's default of the block's own run did not apply: top route 8
        counted 12.7 mW in all, without the partitions. The top grid is sized
        for the eight partitions (specification, section *Power*).
-     - signoff power and IR checks of the top on the run at the frozen
-       outline
+     - signoff power and IR checks of top route 10 at the frozen outline
+       (1,373 mW, VDD 1.27%, VSS 0.88%), pass
    * - R20
      - Power-up with both resets asserted together and ``fab_rst_n`` held for
        its 2-cycle minimum. The fabric side sees the core reset only after

@@ -30,6 +30,9 @@ partition route 2                   24e1cf2   sign-off    +3.2      0         +1
 top route 8                         e1fccf8   sign-off    -55.6     not kept  met       0         4      5,254
 partition route 3                   d24da73   sign-off    +4.4      0         +7.8      0         0      12,021
 top route 10                        d24da73   sign-off    -103.5    -4,303    -8.3      0         0      not read
+partition route 4                   c01e61f   sign-off    +7.4      0         +5.7      0         0      12,058
+top placement 3                     f607b5c   placement   +7.8      0         not run   not run   n/a    5,166
+top route 11                        c426ceb   global rt.  +0.6      0         +14.7     0         n/a    5,642
 ==================================  ========  ==========  ========  ========  ========  ========  =====  ==========
 
 Placement runs marked "(older)" were made on the way to commit 3b51a13 with
@@ -48,7 +51,9 @@ The CI run on commit 5e687e8, in a clean clone, rebuilt the partition from its
 RTL and gave placement 5's figures exactly (WNS +1.3 ps, design area 17,862
 um², 53.5%), in 28.4 minutes for the whole of ``make ci``. The CI run on
 commit 56321d3 (``.ci/run`` in a clean clone with an empty HOME, at a lower
-priority beside the top's sign-off run) passed in 18.8 minutes.
+priority beside the top's sign-off run) passed in 18.8 minutes. On another
+machine, the CI run on commit f607b5c passed in 29.3 minutes at a lower
+priority beside the partition's detailed route on 11 threads.
 
 Records:
 
@@ -60,5 +65,7 @@ Records:
 - partition route 2 and top route 8 at the first outline: ``partition-route-2.rst``, ``top-route-8.rst``
 - partition route 3 at the frozen outline: ``partition-route-3.rst``
 - top route 10 at the frozen outline: ``top-route-10.rst``
+- partition route 4, the rebuild of route 3 on another machine: ``partition-route-4.rst``
+- top route 11, with the result ports beside the collector: ``top-route-11.rst``
 
 Pictures are in ``images/`` and short report excerpts in ``excerpts/``.

@@ -12,12 +12,16 @@ decode cluster. It is implemented on ASAP7 at 943 ps (1.06 GHz, SS, 0.63 V,
 
 ![routed top](runs/images/top_routed.png)
 
-The block is not signed off. The partition is: partition route 3, built at
-the outline fixed at RTL freeze (224.10 x 160.38 um), gives SIGNOFF PASS in
-its full sign-off run. The top, route 10 around eight copies of it, gives
-SIGNOFF FAIL on timing, slews and clock-pin slews in the result collector and
-the center channel, listed below and in `signoff/pending` (its routing, LVS,
-levels and record items failed only on old pending rows, since removed).
+The block is not signed off. Partition route 3, built at the outline fixed at
+RTL freeze (224.10 x 160.38 um), gave SIGNOFF PASS in its full sign-off run.
+Partition route 4, the same scripts rebuilt from an empty build folder on
+another machine, fails one clock pin (69.5 ps at the typical corner, against
+60 ps) and passes every other check. The global-route stage has since been
+changed to size the buffer behind it and has not been run yet. The top, route
+10 around eight partition copies, gives SIGNOFF FAIL on timing, slews and
+clock-pin slews in the result collector and the center channel. Route 11 moves
+the result ports beside the collector and reaches detailed routing; it has no
+sign-off run yet. Every open item is listed below and in `signoff/pending`.
 
 RTL freeze was declared at commit 63c916c. Since then the RTL has changed only
 in assertion code, so that each module's checks wait for its reset (commit
@@ -25,28 +29,28 @@ ec87075, for the top's gate-level runs); the synthesized cells are the same.
 
 ## Targets and measured results
 
-Partition figures come from the full sign-off run of partition route 3
-(`runs/partition-route-3.rst`, flow of commit d24da73, SIGNOFF PASS, recorded
-in `runs/signoff.csv` on commit 56321d3). Top figures come from the full
-sign-off run of top route 10 (`runs/top-route-10.rst`, flow of commit d24da73,
-bench of commit ec3642e). Timing is extracted, with propagated clocks, 5% OCV
-and the specification's uncertainties. The project's own checks were run on the
-same databases. Bench figures are from the same sign-off runs.
+Partition figures come from the full sign-off run of partition route 4
+(`runs/partition-route-4.rst`, flow of commit c01e61f, SIGNOFF FAIL on one
+clock pin). Top figures come from the full sign-off run of top route 10
+(`runs/top-route-10.rst`, flow of commit d24da73, bench of commit ec3642e).
+Timing is extracted, with propagated clocks, 5% OCV and the specification's
+uncertainties. The project's own checks were run on the same databases. Bench
+figures are from the same sign-off runs.
 
 | Target | Goal | Measured | Source |
 |---|---|---|---|
-| core clock, partition | 943 ps, SS and FF | setup +4.4 ps (SS), hold +7.8 ps (FF), both modes | partition route 3, signoff `slack` |
+| core clock, partition | 943 ps, SS and FF | setup +7.4 ps (SS), hold +5.7 ps (FF), both modes | partition route 4, signoff `slack` |
 | core clock, top | 943 ps | setup -103.5 ps (189 endpoints, link branch 0 to the collector's FIFO); hold -8.3 ps at FF (6 scan paths) | top route 10, signoff `slack` |
 | through-bus and fabric clocks, top | 1,000 ps, 2,500 ps | met at every corner | top route 10, signoff `slack` |
 | through-bus stage groups | within 30 ps of their mean | 5.4 ps at global route | top route 10, `groute.log` |
 | tile time | at most 3,200 cycles | 2,503 | partition bench, `+test=workload` |
 | bin-update latency | at most 4 cycles | 4 | partition bench, `+test=latency` |
 | search rate | at least 640 pixels per 1,000 cycles | 795 | top bench, `+test=workload` |
-| partition utilization | 54% (52% to 56%) | 54.49% | `scripts/check_utilization.tcl`, partition route 3 |
+| partition utilization | 54% (52% to 56%) | 54.59% | `scripts/check_utilization.tcl`, partition route 4 |
 | plain top channels | at most 12 um | 9.4 to 9.5 um | `scripts/check_channels.tcl`, top route 10 |
-| SLVT share | at most 35% of cells | partition 14.95%, top 20.91% | `scripts/check_vt.tcl`, both routes |
-| static IR drop | 0.5% partition, 2.0% top | partition VDD 0.29%, VSS 0.319%; top VDD 1.27%, VSS 0.88% with 170 mW a partition | signoff `ir`; maps in `runs/images/*_ir_*.png` |
-| slew | Liberty's limits | partition: none over; top: 67 data pins up to 481 ps, 21 clock pins up to 114 ps (TT) | signoff `electrical`, `clocks` |
+| SLVT share | at most 35% of cells | partition 14.19%, top 20.91% | `scripts/check_vt.tcl`, partition route 4, top route 10 |
+| static IR drop | 0.5% partition, 2.0% top | partition VDD 0.291%, VSS 0.310%; top VDD 1.27%, VSS 0.88% with 170 mW a partition | signoff `ir`, partition route 4, top route 10; maps of routes 3 and 10 in `runs/images/*_ir_*.png` |
+| slew | Liberty's limits | partition: no data pin over, 1 clock pin at 69.5 ps (TT); top: 67 data pins up to 481 ps, 21 clock pins up to 114 ps (TT) | signoff `electrical`, `clocks` |
 | coverage | 90% lines and branches | met at both levels | signoff `coverage` |
 | size | about 224,000 cells (requirement's estimate) | 639,455 placed (corrected plan 648,000), 232 macros | `scripts/check_counts.py` |
 | withdrawn 128x64 macros | none read | none in the 314 files read | `scripts/check_kit.py` |
@@ -55,20 +59,25 @@ same databases. Bench figures are from the same sign-off runs.
 
 Closed: the specification, interface specification and design review; the
 reference model; the RTL; the benches, coverage and the mutant draws at both
-levels, all run in CI; the partition through GDS and hand-off views with
-SIGNOFF PASS; the project's own checks on the new databases (utilization,
-SLVT share at both levels, channels, counts, the reduced kit, scan shift
-through the 24 partition chains and the top's 208 with the `scan_en`
-stability check, and the
-four-state reset simulation); the top through routing (0 violations), fill
-and GDS, and in its sign-off run the RTL and equivalence proofs, structure,
+levels, all run in CI; the partition through GDS and hand-off views, with
+every sign-off check but one clock pin passing on route 4 (and SIGNOFF PASS on
+route 3); the project's own checks (utilization, SLVT share at both levels,
+channels, counts, the reduced kit, scan shift through the 24 partition chains
+and the top's 208 with the `scan_en` stability check, and the four-state
+reset simulation); the top through routing (0 violations), fill and GDS, and
+in route 10's sign-off run the RTL and equivalence proofs, structure,
 crossings, constraints, exceptions, LVS, grid, power and placement.
 
 Open, with figures in `signoff/pending`:
 
+- Partition: one clock pin at 69.5 ps at TT on route 4, under an upper buffer
+  of a gated bank tree. The global-route stage now sizes every tree buffer by
+  the clock pins that it drives; that stage has not been run.
 - Top: setup -103.5 ps into the collector's FIFO, hold -8.3 ps on six scan
   paths at FF, 67 data slews on long-wire repeaters and 21 clock pins of the
-  collector over 60 ps at TT.
+  collector over 60 ps at TT, all on route 10. Route 11 puts the result ports
+  next to the collector (placed estimate -88.0 ps before, +7.8 ps after) and
+  has no sign-off run yet (`runs/top-route-11.rst`).
 - Top: `gatesim` failed one run (`resets`, seed 3) on a bench counting
   error, fixed in commit 5bd216f after the run started; a `--only gatesim`
   run on the same netlist then passed 24 of 24. The full run has not been
@@ -76,6 +85,11 @@ Open, with figures in `signoff/pending`:
 - Flat timing across the hierarchy (`make check-flat-timing`) fails on the
   same setup and hold paths, and on a hold of -26.5 ps at the `noc_out_ready`
   port that the top's own sign-off timing does not show (not analysed).
+- The repair stages on the extracted routed databases (`make eco-partition`,
+  `make eco-top`) stand outside the chain. The partition's incremental
+  detailed route walks the whole partition in each iteration (about 23
+  minutes on 4 threads at 30 GB) and was stopped before it finished; the
+  top's has not been run.
 
 ## Using the repository
 
@@ -88,13 +102,15 @@ which is the project's sign-off tool.
 | `make ci` | the checks run on every change (the test command), about 19 minutes on 4 threads |
 | `make kit` | the reduced kit under `build/kit`, without the 128x64 macros |
 | `make place-partition` | partition synthesis, floorplan and placement |
-| `make gds-partition` | the partition through scan stitching, clock tree, routing, the repair on its extracted routed database, fill and GDS |
+| `make gds-partition` | the partition through scan stitching, clock tree, routing, fill and GDS |
+| `make eco-partition` | the repair on the partition's extracted routed database (outside the chain) |
 | `make views-partition` | the partition's hand-off views |
 | `make handoff` | the hand-off views of both levels in `build/handoff` |
 | `make pin-tables` | the pin tables of both levels in `doc/` |
 | `make signoff` | both levels to GDS, the `signoff` command at both levels and the project's own checks (hours) |
 | `make place-top` | partition abstract, top synthesis, floorplan and placement |
-| `make gds-top` | the top through scan stitching, clock tree, routing, the repair on its extracted routed database, fill and GDS |
+| `make gds-top` | the top through scan stitching, clock tree, routing, fill and GDS |
+| `make eco-top` | the repair on the top's extracted routed database (outside the chain) |
 | `python3 model/make_cases.py` | regenerates the test cases in `tests/cases` |
 
 `build/` holds every result and is not committed.
