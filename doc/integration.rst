@@ -12,7 +12,8 @@ fabric clocks and resets are on the north edge.
 The views are written by ``make handoff`` from the final databases of both
 levels. The figures below come from partition route 3 and top route 10, from
 their full sign-off runs and from the hand-off session on the two databases,
-and each figure names its run. Both levels have the outline fixed at RTL
+and each figure names its run. The top's pin positions come from top route
+11, which moved the NoC result ports next to ``core_clk``. Both levels have the outline fixed at RTL
 freeze (specification, section *Die*).
 
 Hand-off views
@@ -102,7 +103,7 @@ lists, with direction, layer, side and position, are in the generated tables
 *kwle pins* and *kwle_partition pins*, which ``make pin-tables`` writes again
 from the final databases.
 
-.. list-table:: Top pins by interface (top route 10)
+.. list-table:: Top pins by interface (top route 11)
    :header-rows: 1
 
    * - Interface
@@ -120,21 +121,26 @@ from the final databases.
      - 258
      - north, M7
      - x = 223.120 to 469.840
-   * - core and fabric clocks and resets
-     - ``core_rst_n``, ``core_clk``, ``fab_clk``, ``fab_rst_n``
-     - 4
+   * - core clock and reset
+     - ``core_rst_n``, ``core_clk``
+     - 2
      - north, M7
-     - x = 470.800 to 473.680
-   * - AHB-Lite
-     - ``ahb_*``
-     - 114
-     - north, M7
-     - x = 474.640 to 583.120
+     - x = 470.800 to 471.760
    * - NoC result
      - ``noc_out_ready``, ``noc_out_valid``, ``noc_out_data[127:0]``
      - 130
      - north, M7
-     - x = 584.080 to 707.920
+     - x = 472.720 to 596.560
+   * - fabric clock and reset
+     - ``fab_clk``, ``fab_rst_n``
+     - 2
+     - north, M7
+     - x = 597.520 to 598.480
+   * - AHB-Lite
+     - ``ahb_*``
+     - 114
+     - north, M7
+     - x = 599.440 to 707.920
    * - scan output
      - ``scan_out[207:0]``
      - 208
@@ -165,7 +171,7 @@ runs at 10,000 ps.
 Clock         Pin (um)            Period    Setup uncertainty  Hold uncertainty
 ============  ==================  ========  =================  ================
 ``core_clk``  north, x = 471.760  943 ps    28 ps              8 ps
-``fab_clk``   north, x = 472.720  2,500 ps  75 ps              8 ps
+``fab_clk``   north, x = 597.520  2,500 ps  75 ps              8 ps
 ``xb_clk``    west, y = 187.932   1,000 ps  30 ps              8 ps
 ============  ==================  ========  =================  ================
 

@@ -53,7 +53,9 @@ um², 53.5%), in 28.4 minutes for the whole of ``make ci``. The CI run on
 commit 56321d3 (``.ci/run`` in a clean clone with an empty HOME, at a lower
 priority beside the top's sign-off run) passed in 18.8 minutes. On another
 machine, the CI run on commit f607b5c passed in 29.3 minutes at a lower
-priority beside the partition's detailed route on 11 threads.
+priority beside the partition's detailed route on 11 threads, and the run on
+commit 75aeed7 in 52.0 minutes at the lowest priority beside the top's
+detailed route on 14 threads.
 
 Records:
 
