@@ -70,3 +70,12 @@ The first detailed route on 11 threads was killed at 15.7 GB in its fifth
 iteration (74 violations left), by a memory limit set on that run to shield
 the partition's repair run beside it from the kernel's out-of-memory killer.
 The detailed route was started again alone on 14 threads.
+Its iterations gave the same violation counts as the killed run's (17,563
+after the first, 3,133 after the second). It had 3 violations left in a late
+iteration when this record was written, so route 11 has no final database,
+extracted timing or sign-off run yet. The repair stage on the extracted
+routed top (``make eco-top``) has not been run.
+
+Not run on route 11: fill, GDS, the flow's extracted timing, the sign-off
+command, flat timing, the scan shift simulation and the top's own checks.
+The top's figures in the README stay those of route 10.
