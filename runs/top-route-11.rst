@@ -71,8 +71,8 @@ iteration (74 violations left), by a memory limit set on that run to shield
 the partition's repair run beside it from the kernel's out-of-memory killer.
 The detailed route was started again alone on 14 threads.
 Its iterations gave the same violation counts as the killed run's (17,563
-after the first, 3,133 after the second). It had 3 violations left in a late
-iteration when this record was written, so route 11 has no final database,
+after the first, 3,133 after the second). It was stopped at the end of the
+session in its 30th iteration with 3 violations left, so route 11 has no final database,
 extracted timing or sign-off run yet. The repair stage on the extracted
 routed top (``make eco-top``) has not been run.
 
