@@ -28,26 +28,55 @@ set_global_routing_layer_adjustment M2-M7 0.25
 set_global_routing_layer_adjustment M8 1.0
 
 # routing blockages over the partitions
-# The partitions' abstracts leave their M6 power pins and the 1.08 um margin along each edge open, and
-# the detailed router shorted two nets to a VDD pin there. M1 to M6 are closed over every partition but
-# for a 0.6 um strip along its pin edge, where the top reaches the M5 signal pins.
+# The partitions' abstracts leave their M6 power pins open, and the detailed router shorted two nets to a
+# VDD pin there (route 10), so M1 to M6 are closed over every partition but for a 0.6 um strip along its
+# pin edge, where the top reaches the M5 signal pins. The blockages end where the abstract's own
+# obstructions end, 1.08 um inside the west edge, 1.07 um inside the east edge and 0.89 um inside the
+# edge opposite the pins: that margin holds no shape of the partition. Blockages drawn to the outline
+# (route 11) left three spacing misses and a short against their edges that thirty iterations of the
+# detailed router did not clear, each where a net came down from M7 at a partition's side into the
+# 9.18 um channel beside it; the margin gives those vias free room.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set tech [ord::get_db_tech]
 set strip [expr {round(0.6 * $dbu)}]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "kwle_partition"} continue
+  set master [$inst getMaster]
+  if {[$master getName] ne "kwle_partition"} continue
+  # the extent of the abstract's obstructions on M1 to M6, in the partition's own coordinates
+  set obs_box {}
+  foreach obs [$master getObstructions] {
+    if {[lsearch -exact {M1 M2 M3 M4 M5 M6} [[$obs getTechLayer] getName]] < 0} continue
+    set r [list [$obs xMin] [$obs yMin] [$obs xMax] [$obs yMax]]
+    if {$obs_box eq {}} {
+      set obs_box $r
+    } else {
+      set obs_box [list [expr {min([lindex $obs_box 0], [lindex $r 0])}] [expr {min([lindex $obs_box 1], [lindex $r 1])}] \
+        [expr {max([lindex $obs_box 2], [lindex $r 2])}] [expr {max([lindex $obs_box 3], [lindex $r 3])}]]
+    }
+  }
+  if {$obs_box eq {}} {
+    error "partition abstract [$master getName] has no obstruction on M1 to M6"
+  }
+  lassign $obs_box obs_x0 obs_y0 obs_x1 obs_y1
+  # The partitions stand in R0 (pins south) or MX (pins north), as the floorplan places them.
   set box [$inst getBBox]
-  set bottom [$box yMin]
-  set top [$box yMax]
-  if {[$inst getOrient] eq "MX"} {
-    set top [expr {$top - $strip}]
+  set orient [$inst getOrient]
+  set west [expr {[$box xMin] + $obs_x0}]
+  set east [expr {[$box xMin] + $obs_x1}]
+  if {$orient eq "R0"} {
+    set bottom [expr {[$box yMin] + max($obs_y0, $strip)}]
+    set top [expr {[$box yMin] + $obs_y1}]
+  } elseif {$orient eq "MX"} {
+    set bottom [expr {[$box yMax] - $obs_y1}]
+    set top [expr {[$box yMax] - max($obs_y0, $strip)}]
   } else {
-    set bottom [expr {$bottom + $strip}]
+    error "partition [$inst getName] in orientation $orient, which the routing blockages do not cover"
   }
   foreach layer {M1 M2 M3 M4 M5 M6} {
-    odb::dbObstruction_create $block [$tech findLayer $layer] [$box xMin] $bottom [$box xMax] $top
+    odb::dbObstruction_create $block [$tech findLayer $layer] $west $bottom $east $top
   }
+  puts "routing blockage [$inst getName] $orient [expr {double($west) / $dbu}] [expr {double($bottom) / $dbu}] [expr {double($east) / $dbu}] [expr {double($top) / $dbu}]"
 }
 
 # global route
