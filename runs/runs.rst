@@ -33,6 +33,10 @@ top route 10                        d24da73   sign-off    -103.5    -4,303    -8
 partition route 4                   c01e61f   sign-off    +7.4      0         +5.7      0         0      12,058
 top placement 3                     f607b5c   placement   +7.8      0         not run   not run   n/a    5,166
 top route 11                        c426ceb   global rt.  +0.6      0         +14.7     0         n/a    5,642
+top route 12                        e37c45e   global rt.  -3.3      -4.0      +9.9      0         n/a    not read
+top route 12                        e37c45e   routed      -85.1     -3,945    -6.1      0         0      not read
+partition route 5                   532f8ad   global rt.  -5.6      -9.8      +17.9     0         n/a    not read
+partition route 5                   532f8ad   routed      -4.6      -4.6      +5.2      0         0      not read
 ==================================  ========  ==========  ========  ========  ========  ========  =====  ==========
 
 Placement runs marked "(older)" were made on the way to commit 3b51a13 with
@@ -69,5 +73,7 @@ Records:
 - top route 10 at the frozen outline: ``top-route-10.rst``
 - partition route 4, the rebuild of route 3 on another machine: ``partition-route-4.rst``
 - top route 11, with the result ports beside the collector: ``top-route-11.rst``
+- partition route 5, with every clock tree buffer sized by its pins: ``partition-route-5.rst``
+- top route 12, with the routing blockages ending at the abstract's obstructions: ``top-route-12.rst``
 
 Pictures are in ``images/`` and short report excerpts in ``excerpts/``.

@@ -15,13 +15,16 @@ decode cluster. It is implemented on ASAP7 at 943 ps (1.06 GHz, SS, 0.63 V,
 The block is not signed off. Partition route 3, built at the outline fixed at
 RTL freeze (224.10 x 160.38 um), gave SIGNOFF PASS in its full sign-off run.
 Partition route 4, the same scripts rebuilt from an empty build folder on
-another machine, fails one clock pin (69.5 ps at the typical corner, against
-60 ps) and passes every other check. The global-route stage has since been
-changed to size the buffer behind it and has not been run yet. The top, route
-10 around eight partition copies, gives SIGNOFF FAIL on timing, slews and
-clock-pin slews in the result collector and the center channel. Route 11 moves
-the result ports beside the collector and reaches detailed routing; it has no
-sign-off run yet. Every open item is listed below and in `signoff/pending`.
+another machine, failed one clock pin (69.5 ps at the typical corner, against
+60 ps) and passed every other check. Partition route 5 sizes every clock tree
+buffer by the pins that it drives and routes with 0 violations: in the
+sign-off command's timing, electrical and clock groups no clock pin is over,
+and one endpoint misses setup by 4.6 ps; its full run has not been made. The top's last full sign-off run is route 10 (SIGNOFF FAIL on
+timing, slews and clock-pin slews). Route 12 routes the top to 0 violations
+and misses setup by 85.1 ps, hold by 6.1 ps, and slews on 51 pins in the
+sign-off command's timing, electrical and clock groups; its full run and the
+repair stage on its extracted database have not been run. Every open item is
+listed below and in `signoff/pending`.
 
 RTL freeze was declared at commit 63c916c. Since then the RTL has changed only
 in assertion code, so that each module's checks wait for its reset (commit
@@ -39,8 +42,8 @@ figures are from the same sign-off runs.
 
 | Target | Goal | Measured | Source |
 |---|---|---|---|
-| core clock, partition | 943 ps, SS and FF | setup +7.4 ps (SS), hold +5.7 ps (FF), both modes | partition route 4, signoff `slack` |
-| core clock, top | 943 ps | setup -103.5 ps (189 endpoints, link branch 0 to the collector's FIFO); hold -8.3 ps at FF (6 scan paths) | top route 10, signoff `slack` |
+| core clock, partition | 943 ps, SS and FF | setup +7.4 ps (SS), hold +5.7 ps (FF), both modes. Route 5: setup -4.6 ps (1 endpoint), hold +5.2 ps | partition route 4, signoff `slack`; partition route 5 (commit 532f8ad), `--only timing,electrical,clocks` |
+| core clock, top | 943 ps | setup -103.5 ps (189 endpoints, link branch 0 to the collector's FIFO); hold -8.3 ps at FF (6 scan paths). Route 12: setup -85.1 ps (313 endpoints), hold -6.1 ps at FF (14 endpoints) | top route 10, signoff `slack`; top route 12 (commit e37c45e), `--only timing,electrical,clocks` |
 | through-bus and fabric clocks, top | 1,000 ps, 2,500 ps | met at every corner | top route 10, signoff `slack` |
 | through-bus stage groups | within 30 ps of their mean | 5.4 ps at global route | top route 10, `groute.log` |
 | tile time | at most 3,200 cycles | 2,503 | partition bench, `+test=workload` |
@@ -50,7 +53,7 @@ figures are from the same sign-off runs.
 | plain top channels | at most 12 um | 9.4 to 9.5 um | `scripts/check_channels.tcl`, top route 10 |
 | SLVT share | at most 35% of cells | partition 14.19%, top 20.91% | `scripts/check_vt.tcl`, partition route 4, top route 10 |
 | static IR drop | 0.5% partition, 2.0% top | partition VDD 0.291%, VSS 0.310%; top VDD 1.27%, VSS 0.88% with 170 mW a partition | signoff `ir`, partition route 4, top route 10; maps of routes 3 and 10 in `runs/images/*_ir_*.png` |
-| slew | Liberty's limits | partition: no data pin over, 1 clock pin at 69.5 ps (TT); top: 67 data pins up to 481 ps, 21 clock pins up to 114 ps (TT) | signoff `electrical`, `clocks` |
+| slew | Liberty's limits | partition: no data pin over, 1 clock pin at 69.5 ps (TT), none on route 5; top: 67 data pins up to 481 ps, 21 clock pins up to 114 ps (TT); route 12: 51 data pins up to 488 ps, 34 clock pins up to 71.7 ps | signoff `electrical`, `clocks` |
 | coverage | 90% lines and branches | met at both levels | signoff `coverage` |
 | size | about 224,000 cells (requirement's estimate) | 639,455 placed (corrected plan 648,000), 232 macros | `scripts/check_counts.py` |
 | withdrawn 128x64 macros | none read | none in the 314 files read | `scripts/check_kit.py` |
@@ -70,14 +73,21 @@ crossings, constraints, exceptions, LVS, grid, power and placement.
 
 Open, with figures in `signoff/pending`:
 
-- Partition: one clock pin at 69.5 ps at TT on route 4, under an upper buffer
-  of a gated bank tree. The global-route stage now sizes every tree buffer by
-  the clock pins that it drives; that stage has not been run.
-- Top: setup -103.5 ps into the collector's FIFO, hold -8.3 ps on six scan
-  paths at FF, 67 data slews on long-wire repeaters and 21 clock pins of the
-  collector over 60 ps at TT, all on route 10. Route 11 puts the result ports
-  next to the collector (placed estimate -88.0 ps before, +7.8 ps after) and
-  has no sign-off run yet (`runs/top-route-11.rst`).
+- Partition: on route 5 (`runs/partition-route-5.rst`), setup -4.6 ps on
+  one of 27,258 endpoints in bank 8, through four hold buffers of the
+  global-route stage's hold repair; no clock pin is over 60 ps any more (route
+  4 had one at 69.5 ps). The repair stage on the extracted database (`make
+  eco-partition`) has not been run on route 5, nor has the full sign-off run.
+- Top: on route 12 (`runs/top-route-12.rst`), setup -85.1 ps (313
+  endpoints; an INVx1 in the control crossing driving a long wire to the
+  grouping controller, link branch 1 into partitions 3 and 7), hold -6.1 ps at
+  FF and -5.5 ps at TT (partition 6's result data into link branch 1), 51 data
+  slews over 320 ps on long-wire buffers, and 34 clock pins over 60 ps at TT
+  (worst 71.7 ps). The global route's estimate had read setup -3.3 ps and hold
+  +9.9 ps; the extracted long nets are heavier. The repair stage on the
+  extracted database (`make eco-top`) is written for these misses and has not
+  been run. Route 12's full sign-off run (drc, LVS, IR and the rest) has not
+  been run either; route 10 is the last.
 - Top: `gatesim` failed one run (`resets`, seed 3) on a bench counting
   error, fixed in commit 5bd216f after the run started; a `--only gatesim`
   run on the same netlist then passed 24 of 24. The full run has not been
