@@ -10,7 +10,7 @@ image's tiles into 48 prefix-code groups, and the through-bus of the JPEG
 decode cluster. It is implemented on ASAP7 at 943 ps (1.06 GHz, SS, 0.63 V,
 100 C) on a reduced kit without the withdrawn 128x64 macros.
 
-![routed top](runs/images/top_routed.png)
+![routed top, route 12 (commit e37c45e)](runs/images/top_routed_12.png)
 
 The block is not signed off. Partition route 3, built at the outline fixed at
 RTL freeze (224.10 x 160.38 um), gave SIGNOFF PASS in its full sign-off run.
