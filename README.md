@@ -19,8 +19,8 @@ another machine, failed one clock pin (69.5 ps at the typical corner, against
 60 ps) and passed every other check. Partition route 5 sizes every clock tree
 buffer by the pins that it drives and routes with 0 violations: in the
 sign-off command's timing, electrical and clock groups no clock pin is over,
-and one endpoint misses setup by 4.6 ps; its full run has not been made. The top's last full sign-off run is route 10 (SIGNOFF FAIL on
-timing, slews and clock-pin slews). Route 12 routes the top to 0 violations
+and one endpoint misses setup by 4.6 ps; its full run has not been made.
+The top's last full sign-off run is route 10 (SIGNOFF FAIL on timing, slews and clock-pin slews). Route 12 routes the top to 0 violations
 and misses setup by 85.1 ps, hold by 6.1 ps, and slews on 51 pins in the
 sign-off command's timing, electrical and clock groups; its full run and the
 repair stage on its extracted database have not been run. Every open item is
@@ -38,7 +38,11 @@ clock pin). Top figures come from the full sign-off run of top route 10
 (`runs/top-route-10.rst`, flow of commit d24da73, bench of commit ec3642e).
 Timing is extracted, with propagated clocks, 5% OCV and the specification's
 uncertainties. The project's own checks were run on the same databases. Bench
-figures are from the same sign-off runs.
+figures are from the same sign-off runs. Figures of partition route 5
+(`runs/partition-route-5.rst`, flow of commit 532f8ad) and top route 12
+(`runs/top-route-12.rst`, flow of commit e37c45e, timed on route 4's partition
+views), where they stand beside, come from the sign-off command's timing,
+electrical and clock groups alone (`--only timing,electrical,clocks`).
 
 | Target | Goal | Measured | Source |
 |---|---|---|---|
