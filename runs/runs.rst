@@ -60,6 +60,11 @@ machine, the CI run on commit f607b5c passed in 29.3 minutes at a lower
 priority beside the partition's detailed route on 11 threads, and the run on
 commit 75aeed7 in 52.0 minutes at the lowest priority beside the top's
 detailed route on 14 threads.
+The CI run on commit b522269 (``.ci/run`` in a clean clone with an empty
+HOME, alone on the machine) passed in 19.9 minutes. The rows marked "routed"
+are the sign-off command's timing, electrical and clock groups alone
+(``--only timing,electrical,clocks``) on the final database, not a full
+sign-off run.
 
 Records:
 
