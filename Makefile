@@ -97,9 +97,7 @@ $(eval $(call partition_stage,$(PARTITION)/groute.odb,$(PARTITION)/cts.odb,flow/
 $(eval $(call partition_stage,$(PARTITION)/route.odb,$(PARTITION)/groute.odb,flow/partition/route.tcl,$(COMMON_TCL)))
 # repair on the extracted routed database
 # The repair reads the sign-off command's extraction of the routed database, whose slews the flow's
-# own extraction reads lower. Not yet part of the chain: its detailed route walks the whole partition
-# again at 30 GB, about 23 minutes an iteration on 4 threads, so the final database and GDS are still
-# made from the routed database.
+# own extraction reads lower. Its detailed route walks the whole partition again at about 30 GB.
 eco-partition: $(PARTITION)/eco.odb
 
 ECO_PARASITICS := $(PARTITION)/eco-parasitics
@@ -109,7 +107,7 @@ $(PARTITION)/eco.odb: $(PARTITION)/eco.odb.inputs
 	$(STAGE_ENV) INPUT=$(PARTITION)/route.odb OUTPUT=$@ SPEF_SLOW=$(ECO_PARASITICS)/parasitics/SS.spef \
 	  SPEF_FAST=$(ECO_PARASITICS)/parasitics/FF.spef $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/partition/eco.tcl \
 	  2>&1 | tee $(PARTITION)/logs/eco.log; test $${PIPESTATUS[0]} -eq 0
-$(eval $(call partition_stage,$(PARTITION)/final.odb,$(PARTITION)/route.odb,flow/partition/final.tcl,$(COMMON_TCL)))
+$(eval $(call partition_stage,$(PARTITION)/final.odb,$(PARTITION)/eco.odb,flow/partition/final.tcl,$(COMMON_TCL)))
 
 # GDS streamed by KLayout from the final DEF, with the reduced kit's cell layouts
 # The register-file and tile macros ship without a layout, so their cells stay empty.

@@ -37,6 +37,7 @@ top route 12                        e37c45e   global rt.  -3.3      -4.0      +9
 top route 12                        e37c45e   routed      -85.1     -3,945    -6.1      0         0      not read
 partition route 5                   532f8ad   global rt.  -5.6      -9.8      +17.9     0         n/a    not read
 partition route 5                   532f8ad   routed      -4.6      -4.6      +5.2      0         0      not read
+partition route 5 repaired          db7a95a   sign-off    +2.8      0         +9.1      0         0      12,077
 ==================================  ========  ==========  ========  ========  ========  ========  =====  ==========
 
 Placement runs marked "(older)" were made on the way to commit 3b51a13 with
@@ -80,5 +81,6 @@ Records:
 - top route 11, with the result ports beside the collector: ``top-route-11.rst``
 - partition route 5, with every clock tree buffer sized by its pins: ``partition-route-5.rst``
 - top route 12, with the routing blockages ending at the abstract's obstructions: ``top-route-12.rst``
+- partition route 5 repaired on its extracted database, SIGNOFF PASS: ``partition-eco-5.rst``
 
 Pictures are in ``images/`` and short report excerpts in ``excerpts/``.

@@ -101,8 +101,7 @@ $(TOP)/route.odb: $(TOP)/groute.odb flow/top/route.tcl
 # repair on the sign-off extraction of the routed database
 # The global route's estimates of the long channel nets read far lighter than the extraction, so the
 # last slew, setup, hold and clock-pin misses are repaired on it and only the changed nets are routed
-# again. Not yet part of the chain: the detailed route of even a small change walks the whole die, at
-# about half an hour an iteration, so the final database is still made from the routed one.
+# again.
 TOP_ECO_PARASITICS := $(TOP)/eco-parasitics
 
 $(TOP)/eco.odb: $(TOP)/route.odb flow/top/eco.tcl flow/common/libraries.tcl flow/common/clock_drivers.tcl $(TOP_SDC) \
@@ -113,7 +112,7 @@ $(TOP)/eco.odb: $(TOP)/route.odb flow/top/eco.tcl flow/common/libraries.tcl flow
 	  $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/top/eco.tcl \
 	  2>&1 | tee $(TOP)/logs/eco.log; test $${PIPESTATUS[0]} -eq 0
 
-$(TOP)/final.odb: $(TOP)/route.odb flow/top/final.tcl flow/top/clock_report.tcl $(TOP_SDC) \
+$(TOP)/final.odb: $(TOP)/eco.odb flow/top/final.tcl flow/top/clock_report.tcl $(TOP_SDC) \
   $(PARTITION_VIEWS)/kwle_partition.lef
 	$(OPENROAD_TOP_ROUTED_STAGE)
 

@@ -12,14 +12,10 @@ decode cluster. It is implemented on ASAP7 at 943 ps (1.06 GHz, SS, 0.63 V,
 
 ![routed top, route 12 (commit e37c45e)](runs/images/top_routed_12.png)
 
-The block is not signed off. Partition route 3, built at the outline fixed at
-RTL freeze (224.10 x 160.38 um), gave SIGNOFF PASS in its full sign-off run.
-Partition route 4, the same scripts rebuilt from an empty build folder on
-another machine, failed one clock pin (69.5 ps at the typical corner, against
-60 ps) and passed every other check. Partition route 5 sizes every clock tree
-buffer by the pins that it drives and routes with 0 violations: in the
-sign-off command's timing, electrical and clock groups no clock pin is over,
-and one endpoint misses setup by 4.6 ps; its full run has not been made.
+The block is not signed off. The partition is: route 5, repaired on its
+extracted routed database, gave SIGNOFF PASS in its full sign-off run
+(`runs/partition-eco-5.rst`, scripts of commit db7a95a) at the outline fixed
+at RTL freeze (224.10 x 160.38 um).
 The top's last full sign-off run is route 10 (SIGNOFF FAIL on timing, slews and clock-pin slews). Route 12 routes the top to 0 violations
 and misses setup by 85.1 ps, hold by 6.1 ps, and slews on 51 pins in the
 sign-off command's timing, electrical and clock groups; its full run and the
@@ -32,32 +28,31 @@ ec87075, for the top's gate-level runs); the synthesized cells are the same.
 
 ## Targets and measured results
 
-Partition figures come from the full sign-off run of partition route 4
-(`runs/partition-route-4.rst`, flow of commit c01e61f, SIGNOFF FAIL on one
-clock pin). Top figures come from the full sign-off run of top route 10
+Partition figures come from the full sign-off run of partition route 5
+after its repair stage (`runs/partition-eco-5.rst`, scripts of commit
+db7a95a, SIGNOFF PASS). Top figures come from the full sign-off run of top route 10
 (`runs/top-route-10.rst`, flow of commit d24da73, bench of commit ec3642e).
 Timing is extracted, with propagated clocks, 5% OCV and the specification's
 uncertainties. The project's own checks were run on the same databases. Bench
-figures are from the same sign-off runs. Figures of partition route 5
-(`runs/partition-route-5.rst`, flow of commit 532f8ad) and top route 12
+figures are from the same sign-off runs. Figures of top route 12
 (`runs/top-route-12.rst`, flow of commit e37c45e, timed on route 4's partition
 views), where they stand beside, come from the sign-off command's timing,
 electrical and clock groups alone (`--only timing,electrical,clocks`).
 
 | Target | Goal | Measured | Source |
 |---|---|---|---|
-| core clock, partition | 943 ps, SS and FF | setup +7.4 ps (SS), hold +5.7 ps (FF), both modes. Route 5: setup -4.6 ps (1 endpoint), hold +5.2 ps | partition route 4, signoff `slack`; partition route 5 (commit 532f8ad), `--only timing,electrical,clocks` |
+| core clock, partition | 943 ps, SS and FF | setup +2.8 ps (SS), hold +9.1 ps, both modes | partition route 5 repaired, signoff `slack` |
 | core clock, top | 943 ps | setup -103.5 ps (189 endpoints, link branch 0 to the collector's FIFO); hold -8.3 ps at FF (6 scan paths). Route 12: setup -85.1 ps (313 endpoints), hold -6.1 ps at FF (14 endpoints) | top route 10, signoff `slack`; top route 12 (commit e37c45e), `--only timing,electrical,clocks` |
 | through-bus and fabric clocks, top | 1,000 ps, 2,500 ps | met at every corner | top route 10, signoff `slack` |
 | through-bus stage groups | within 30 ps of their mean | 5.4 ps at global route | top route 10, `groute.log` |
 | tile time | at most 3,200 cycles | 2,503 | partition bench, `+test=workload` |
 | bin-update latency | at most 4 cycles | 4 | partition bench, `+test=latency` |
 | search rate | at least 640 pixels per 1,000 cycles | 795 | top bench, `+test=workload` |
-| partition utilization | 54% (52% to 56%) | 54.59% | `scripts/check_utilization.tcl`, partition route 4 |
+| partition utilization | 54% (52% to 56%) | 54.65% | `scripts/check_utilization.tcl`, partition route 5 repaired |
 | plain top channels | at most 12 um | 9.4 to 9.5 um | `scripts/check_channels.tcl`, top route 10 |
-| SLVT share | at most 35% of cells | partition 14.19%, top 20.91% | `scripts/check_vt.tcl`, partition route 4, top route 10 |
-| static IR drop | 0.5% partition, 2.0% top | partition VDD 0.291%, VSS 0.310%; top VDD 1.27%, VSS 0.88% with 170 mW a partition | signoff `ir`, partition route 4, top route 10; maps of routes 3 and 10 in `runs/images/*_ir_*.png` |
-| slew | Liberty's limits | partition: no data pin over, 1 clock pin at 69.5 ps (TT), none on route 5; top: 67 data pins up to 481 ps, 21 clock pins up to 114 ps (TT); route 12: 51 data pins up to 488 ps, 34 clock pins up to 71.7 ps | signoff `electrical`, `clocks` |
+| SLVT share | at most 35% of cells | partition 14.09%, top 20.91% | `scripts/check_vt.tcl`, partition route 5 repaired, top route 10 |
+| static IR drop | 0.5% partition, 2.0% top | partition VDD 0.291%, VSS 0.345%; top VDD 1.27%, VSS 0.88% with 170 mW a partition | signoff `ir`, partition route 5 repaired, top route 10; maps in `runs/images/*_ir_*.png` |
+| slew | Liberty's limits | partition: no pin over (worst data 307.5 ps, worst clock pin 44.1 ps at TT); top: 67 data pins up to 481 ps, 21 clock pins up to 114 ps (TT); route 12: 51 data pins up to 488 ps, 34 clock pins up to 71.7 ps | signoff `electrical`, `clocks` |
 | coverage | 90% lines and branches | met at both levels | signoff `coverage` |
 | size | about 224,000 cells (requirement's estimate) | 639,455 placed (corrected plan 648,000), 232 macros | `scripts/check_counts.py` |
 | withdrawn 128x64 macros | none read | none in the 314 files read | `scripts/check_kit.py` |
@@ -67,9 +62,8 @@ electrical and clock groups alone (`--only timing,electrical,clocks`).
 Closed: the specification, interface specification and design review; the
 reference model; the RTL; the benches, coverage and the mutant draws at both
 levels, all run in CI; the partition through GDS and hand-off views, with
-every sign-off check but one clock pin passing on route 4 (and SIGNOFF PASS on
-route 3); the project's own checks (utilization, SLVT share at both levels,
-channels, counts, the reduced kit, scan shift through the 24 partition chains
+SIGNOFF PASS on route 5 after its repair stage; the project's own checks
+(utilization, SLVT share at both levels, channels, counts, the reduced kit, scan shift through the 24 partition chains
 and the top's 208 with the `scan_en` stability check, and the four-state
 reset simulation); the top through routing (0 violations), fill and GDS, and
 in route 10's sign-off run the RTL and equivalence proofs, structure,
@@ -77,11 +71,6 @@ crossings, constraints, exceptions, LVS, grid, power and placement.
 
 Open, with figures in `signoff/pending`:
 
-- Partition: on route 5 (`runs/partition-route-5.rst`), setup -4.6 ps on
-  one of 27,258 endpoints in bank 8, through four hold buffers of the
-  global-route stage's hold repair; no clock pin is over 60 ps any more (route
-  4 had one at 69.5 ps). The repair stage on the extracted database (`make
-  eco-partition`) has not been run on route 5, nor has the full sign-off run.
 - Top: on route 12 (`runs/top-route-12.rst`), setup -85.1 ps (313
   endpoints; an INVx1 in the control crossing driving a long wire to the
   grouping controller, link branch 1 into partitions 3 and 7), hold -6.1 ps at
@@ -89,8 +78,8 @@ Open, with figures in `signoff/pending`:
   slews over 320 ps on long-wire buffers, and 34 clock pins over 60 ps at TT
   (worst 71.7 ps). The global route's estimate had read setup -3.3 ps and hold
   +9.9 ps; the extracted long nets are heavier. The repair stage on the
-  extracted database (`make eco-top`) is written for these misses and has not
-  been run. Route 12's full sign-off run (drc, LVS, IR and the rest) has not
+  extracted database (`make eco-top`) is written for these misses and is
+  being run on route 12. Route 12's full sign-off run (drc, LVS, IR and the rest) has not
   been run either; route 10 is the last.
 - Top: `gatesim` failed one run (`resets`, seed 3) on a bench counting
   error, fixed in commit 5bd216f after the run started; a `--only gatesim`
@@ -100,10 +89,10 @@ Open, with figures in `signoff/pending`:
   same setup and hold paths, and on a hold of -26.5 ps at the `noc_out_ready`
   port that the top's own sign-off timing does not show (not analysed).
 - The repair stages on the extracted routed databases (`make eco-partition`,
-  `make eco-top`) stand outside the chain. The partition's incremental
-  detailed route walks the whole partition in each iteration (about 23
-  minutes on 4 threads at 30 GB) and was stopped before it finished; the
-  top's has not been run.
+  `make eco-top`) are part of the chain: each level's final database is made
+  from the repaired one. Their incremental detailed routes still walk the
+  whole die in the first iterations (23 minutes on 10 threads at 32.5 GB for
+  the partition).
 
 ## Using the repository
 
@@ -117,14 +106,14 @@ which is the project's sign-off tool.
 | `make kit` | the reduced kit under `build/kit`, without the 128x64 macros |
 | `make place-partition` | partition synthesis, floorplan and placement |
 | `make gds-partition` | the partition through scan stitching, clock tree, routing, fill and GDS |
-| `make eco-partition` | the repair on the partition's extracted routed database (outside the chain) |
+| `make eco-partition` | the repair on the partition's extracted routed database |
 | `make views-partition` | the partition's hand-off views |
 | `make handoff` | the hand-off views of both levels in `build/handoff` |
 | `make pin-tables` | the pin tables of both levels in `doc/` |
 | `make signoff` | both levels to GDS, the `signoff` command at both levels and the project's own checks (hours) |
 | `make place-top` | partition abstract, top synthesis, floorplan and placement |
 | `make gds-top` | the top through scan stitching, clock tree, routing, fill and GDS |
-| `make eco-top` | the repair on the top's extracted routed database (outside the chain) |
+| `make eco-top` | the repair on the top's extracted routed database |
 | `python3 model/make_cases.py` | regenerates the test cases in `tests/cases` |
 
 `build/` holds every result and is not committed.
