@@ -2,17 +2,12 @@ source flow/common/libraries.tcl
 read_liberty -corner slow $::env(PARTITION_ABSTRACT)/kwle_partition_SS.lib
 read_liberty -corner fast $::env(PARTITION_ABSTRACT)/kwle_partition_FF.lib
 read_db $::env(INPUT)
-set ::clock_tree_built 1
-read_sdc constraints/kwle.sdc
-unset_case_analysis [get_ports scan_en]
-set_propagated_clock [all_clocks]
 set reports $::env(REPORTS)
 file mkdir $reports
 set block [ord::get_db_block]
 source $kit/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $::env(DONT_USE)
-set_max_fanout 24 [current_design]
 
 # The tree builder escapes the slashes of a module path in the names that it makes, and the SPEF
 # names them plainly, so those names take the plain slash before the parasitics are read.
@@ -34,6 +29,19 @@ proc read_signoff_parasitics {corner spef} {
   read_spef -corner $corner $spef
   sta::set_path_divider /
 }
+read_signoff_parasitics slow $::env(SPEF_SLOW)
+read_signoff_parasitics fast $::env(SPEF_FAST)
+
+# constraints
+# The port delays refer to a register clock pin at the mean arrival, which the SDC picks when it is read.
+# Read ahead of the parasitics, it picked one 52 ps early on xb_clk at the fast corner and showed 747
+# hold misses at the through-bus inputs that the sign-off timing does not have, so it is read after them.
+set ::clock_tree_built 1
+read_sdc constraints/kwle.sdc
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+set_max_fanout 24 [current_design]
+# The SDC's port loads are timed only once the parasitics are read again.
 read_signoff_parasitics slow $::env(SPEF_SLOW)
 read_signoff_parasitics fast $::env(SPEF_FAST)
 
