@@ -38,6 +38,7 @@ top route 12                        e37c45e   routed      -85.1     -3,945    -6
 partition route 5                   532f8ad   global rt.  -5.6      -9.8      +17.9     0         n/a    not read
 partition route 5                   532f8ad   routed      -4.6      -4.6      +5.2      0         0      not read
 partition route 5 repaired          db7a95a   sign-off    +2.8      0         +9.1      0         0      12,077
+top route 12 repaired               3eec2cf   routed      -69.1     -12,320   -5.0      0         0      not read
 ==================================  ========  ==========  ========  ========  ========  ========  =====  ==========
 
 Placement runs marked "(older)" were made on the way to commit 3b51a13 with
@@ -62,10 +63,12 @@ priority beside the partition's detailed route on 11 threads, and the run on
 commit 75aeed7 in 52.0 minutes at the lowest priority beside the top's
 detailed route on 14 threads.
 The CI run on commit b522269 (``.ci/run`` in a clean clone with an empty
-HOME, alone on the machine) passed in 19.9 minutes. The rows marked "routed"
+HOME, alone on the machine) passed in 19.9 minutes, and the run on commit
+3eec2cf in 22.1 minutes beside the top's repair stage on 10 threads. The rows marked "routed"
 are the sign-off command's timing, electrical and clock groups alone
 (``--only timing,electrical,clocks``) on the final database, not a full
-sign-off run.
+sign-off run. The hold of top route 12 repaired is in shift mode; in function
+mode it is +14.0 ps.
 
 Records:
 
@@ -82,5 +85,6 @@ Records:
 - partition route 5, with every clock tree buffer sized by its pins: ``partition-route-5.rst``
 - top route 12, with the routing blockages ending at the abstract's obstructions: ``top-route-12.rst``
 - partition route 5 repaired on its extracted database, SIGNOFF PASS: ``partition-eco-5.rst``
+- top route 12 repaired on its extracted database: ``top-eco-12.rst``
 
 Pictures are in ``images/`` and short report excerpts in ``excerpts/``.

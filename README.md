@@ -10,16 +10,20 @@ image's tiles into 48 prefix-code groups, and the through-bus of the JPEG
 decode cluster. It is implemented on ASAP7 at 943 ps (1.06 GHz, SS, 0.63 V,
 100 C) on a reduced kit without the withdrawn 128x64 macros.
 
-![routed top, route 12 (commit e37c45e)](runs/images/top_routed_12.png)
+![routed top, route 12 after its repair stage (commit 3eec2cf)](runs/images/top_routed_12_repaired.png)
 
 The block is not signed off. The partition is: route 5, repaired on its
 extracted routed database, gave SIGNOFF PASS in its full sign-off run
 (`runs/partition-eco-5.rst`, scripts of commit db7a95a) at the outline fixed
 at RTL freeze (224.10 x 160.38 um).
-The top's last full sign-off run is route 10 (SIGNOFF FAIL on timing, slews and clock-pin slews). Route 12 routes the top to 0 violations
-and misses setup by 85.1 ps, hold by 6.1 ps, and slews on 51 pins in the
-sign-off command's timing, electrical and clock groups; its full run and the
-repair stage on its extracted database have not been run. Every open item is
+
+The top is not. Route 12, repaired on its extracted routed database
+(`runs/top-eco-12.rst`, commit 3eec2cf), routes to 0 violations with no data
+slew over the limit and no hold miss in function mode. In the sign-off
+command's timing, electrical and clock groups it misses setup by 69.1 ps on
+315 endpoints, hold in shift mode by 5.0 ps on 3 scan inputs, and the 60 ps
+clock-pin slew at TT on 38 pins of one center-channel tree buffer. The top's
+last complete sign-off run is route 10. Every open item is
 listed below and in `signoff/pending`.
 
 RTL freeze was declared at commit 63c916c. Since then the RTL has changed only
@@ -34,15 +38,15 @@ db7a95a, SIGNOFF PASS). Top figures come from the full sign-off run of top route
 (`runs/top-route-10.rst`, flow of commit d24da73, bench of commit ec3642e).
 Timing is extracted, with propagated clocks, 5% OCV and the specification's
 uncertainties. The project's own checks were run on the same databases. Bench
-figures are from the same sign-off runs. Figures of top route 12
-(`runs/top-route-12.rst`, flow of commit e37c45e, timed on route 4's partition
-views), where they stand beside, come from the sign-off command's timing,
-electrical and clock groups alone (`--only timing,electrical,clocks`).
+figures are from the same sign-off runs. Figures of top route 12 after its
+repair stage (`runs/top-eco-12.rst`, commit 3eec2cf, timed on the signed-off
+partition's views), where they stand beside, come from the sign-off command's
+timing, electrical and clock groups alone (`--only timing,electrical,clocks`).
 
 | Target | Goal | Measured | Source |
 |---|---|---|---|
 | core clock, partition | 943 ps, SS and FF | setup +2.8 ps (SS), hold +9.1 ps, both modes | partition route 5 repaired, signoff `slack` |
-| core clock, top | 943 ps | setup -103.5 ps (189 endpoints, link branch 0 to the collector's FIFO); hold -8.3 ps at FF (6 scan paths). Route 12: setup -85.1 ps (313 endpoints), hold -6.1 ps at FF (14 endpoints) | top route 10, signoff `slack`; top route 12 (commit e37c45e), `--only timing,electrical,clocks` |
+| core clock, top | 943 ps | setup -103.5 ps (189 endpoints, link branch 0 to the collector's FIFO); hold -8.3 ps at FF (6 scan paths). Route 12 repaired: setup -69.1 ps (315 endpoints), hold +14.0 ps at FF in function mode, -5.0 ps in shift mode (3 scan inputs) | top route 10, signoff `slack`; top route 12 repaired (commit 3eec2cf), `--only timing,electrical,clocks` |
 | through-bus and fabric clocks, top | 1,000 ps, 2,500 ps | met at every corner | top route 10, signoff `slack` |
 | through-bus stage groups | within 30 ps of their mean | 5.4 ps at global route | top route 10, `groute.log` |
 | tile time | at most 3,200 cycles | 2,503 | partition bench, `+test=workload` |
@@ -52,7 +56,7 @@ electrical and clock groups alone (`--only timing,electrical,clocks`).
 | plain top channels | at most 12 um | 9.4 to 9.5 um | `scripts/check_channels.tcl`, top route 10 |
 | SLVT share | at most 35% of cells | partition 14.09%, top 20.91% | `scripts/check_vt.tcl`, partition route 5 repaired, top route 10 |
 | static IR drop | 0.5% partition, 2.0% top | partition VDD 0.291%, VSS 0.345%; top VDD 1.27%, VSS 0.88% with 170 mW a partition | signoff `ir`, partition route 5 repaired, top route 10; maps in `runs/images/*_ir_*.png` |
-| slew | Liberty's limits | partition: no pin over (worst data 307.5 ps, worst clock pin 44.1 ps at TT); top: 67 data pins up to 481 ps, 21 clock pins up to 114 ps (TT); route 12: 51 data pins up to 488 ps, 34 clock pins up to 71.7 ps | signoff `electrical`, `clocks` |
+| slew | Liberty's limits | partition: no pin over (worst data 307.5 ps, worst clock pin 44.1 ps at TT); top: 67 data pins up to 481 ps, 21 clock pins up to 114 ps (TT); route 12 repaired: no data pin over (worst 278 ps), 38 clock pins up to 72.2 ps | signoff `electrical`, `clocks` |
 | coverage | 90% lines and branches | met at both levels | signoff `coverage` |
 | size | about 224,000 cells (requirement's estimate) | 639,455 placed (corrected plan 648,000), 232 macros | `scripts/check_counts.py` |
 | withdrawn 128x64 macros | none read | none in the 314 files read | `scripts/check_kit.py` |
@@ -63,28 +67,25 @@ Closed: the specification, interface specification and design review; the
 reference model; the RTL; the benches, coverage and the mutant draws at both
 levels, all run in CI; the partition through GDS and hand-off views, with
 SIGNOFF PASS on route 5 after its repair stage; the project's own checks
-(utilization, SLVT share at both levels, channels, counts, the reduced kit, scan shift through the 24 partition chains
-and the top's 208 with the `scan_en` stability check, and the four-state
-reset simulation); the top through routing (0 violations), fill and GDS, and
+(utilization, SLVT share at both levels, channels, counts, the reduced kit,
+scan shift through the 24 partition chains and the top's 208 with the
+`scan_en` stability check, and the four-state reset simulation); the top's
+gate-level runs (24 of 24 on route 12 repaired); the top through routing (0 violations), fill and GDS, and
 in route 10's sign-off run the RTL and equivalence proofs, structure,
 crossings, constraints, exceptions, LVS, grid, power and placement.
 
 Open, with figures in `signoff/pending`:
 
-- Top: on route 12 (`runs/top-route-12.rst`), setup -85.1 ps (313
-  endpoints; an INVx1 in the control crossing driving a long wire to the
-  grouping controller, link branch 1 into partitions 3 and 7), hold -6.1 ps at
-  FF and -5.5 ps at TT (partition 6's result data into link branch 1), 51 data
-  slews over 320 ps on long-wire buffers, and 34 clock pins over 60 ps at TT
-  (worst 71.7 ps). The global route's estimate had read setup -3.3 ps and hold
-  +9.9 ps; the extracted long nets are heavier. The repair stage on the
-  extracted database (`make eco-top`) is written for these misses and is
-  being run on route 12. Route 12's full sign-off run (drc, LVS, IR and the rest) has not
-  been run either; route 10 is the last.
-- Top: `gatesim` failed one run (`resets`, seed 3) on a bench counting
-  error, fixed in commit 5bd216f after the run started; a `--only gatesim`
-  run on the same netlist then passed 24 of 24. The full run has not been
-  repeated.
+- Top: on route 12 after its repair stage (`runs/top-eco-12.rst`), setup
+  -69.1 ps on 315 endpoints, on paths from the grouping controller across
+  the center channel to the distributor through long-wire buffers that the
+  repair estimated from their Steiner trees; hold -5.0 ps at FF in shift mode
+  on 3 scan inputs into the west read slice, which the repair does not time
+  since it reads function mode only; and 38 clock pins over 60 ps at TT under
+  one center-channel buffer that is already the kit's strongest, whose 24
+  loads need another leaf buffer. The top's global-route stage still reads
+  its SDC before any parasitics, which misplaces the port delays' reference
+  (`runs/top-eco-12.rst`).
 - Flat timing across the hierarchy (`make check-flat-timing`) fails on the
   same setup and hold paths, and on a hold of -26.5 ps at the `noc_out_ready`
   port that the top's own sign-off timing does not show (not analysed).
