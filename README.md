@@ -86,9 +86,16 @@ Open, with figures in `signoff/pending`:
   loads need another leaf buffer. The top's global-route stage still reads
   its SDC before any parasitics, which misplaces the port delays' reference
   (`runs/top-eco-12.rst`).
-- Flat timing across the hierarchy (`make check-flat-timing`) fails on the
-  same setup and hold paths, and on a hold of -26.5 ps at the `noc_out_ready`
-  port that the top's own sign-off timing does not show (not analysed).
+- Flat timing across the hierarchy (`make check-flat-timing`, run on route 12
+  repaired and partition route 5 repaired) fails setup by the same -69.1 ps
+  and hold at the NoC input ports (-86.2 ps at SS, -25.3 ps at FF, -82.2 ps
+  in shift mode at SS). The hold misses come from the
+  script, not the design: in the flat session the SDC's port delays count
+  from the mean clock arrival over every `core_clk` register, the partitions'
+  99,896 flops included, which is 637.3 ps at SS, while the top's own timing
+  counts from its 518 port registers at 807.7 ps. The script must take the
+  top's reference, or judge only paths between registers, before its port
+  paths mean anything.
 - The repair stages on the extracted routed databases (`make eco-partition`,
   `make eco-top`) are part of the chain: each level's final database is made
   from the repaired one. Their incremental detailed routes still walk the
