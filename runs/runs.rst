@@ -64,7 +64,9 @@ commit 75aeed7 in 52.0 minutes at the lowest priority beside the top's
 detailed route on 14 threads.
 The CI run on commit b522269 (``.ci/run`` in a clean clone with an empty
 HOME, alone on the machine) passed in 19.9 minutes, and the run on commit
-3eec2cf in 22.1 minutes beside the top's repair stage on 10 threads. The rows marked "routed"
+3eec2cf in 22.1 minutes beside the top's repair stage on 10 threads. The run
+on commit 82bcc5d passed in 61.5 minutes at a lower priority beside the top's
+full sign-off run on 12 jobs. The rows marked "routed"
 are the sign-off command's timing, electrical and clock groups alone
 (``--only timing,electrical,clocks``) on the final database, not a full
 sign-off run. The hold of top route 12 repaired is in shift mode; in function
