@@ -117,3 +117,27 @@ The same ordering fault is in the top's global-route stage, which reads the
 SDC right after the database and before any parasitics. Its hold repair then
 works against the same misplaced reference. It was found after route 12's
 tree and routes were built, and is left for the next top run.
+
+Full sign-off run
+-----------------
+
+The full run on the same final database (``signoff run signoff/kwle.toml -j 12
+--record``, 106 minutes) ended::
+
+  PASS  gatesim      24 of 24 items passed
+  PASS  lvs          7 of 7 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  levels       1 of 1 items passed
+  OPEN  slack        28 of 30 items passed
+  OPEN  clocks       20 of 22 items passed
+    fail rules/Short/M2: 31 in .../routing/violations.txt: inst:u_partition_0 and net23140 at 232.438 367.317 um, ...
+  SIGNOFF FAIL kwle (not signed off): 26 passed; failed: routing; open: slack, clocks
+
+The routing check found 159 shorts and spacing misses (M1 to M6) between top
+nets and the north-row partitions, every one at y 367.3 to 367.4 um, which is
+at those partitions' pin edge, while the flow's detailed router had reported
+0. Route 12 itself had no full run, so whether they came with its blockages
+or with the repair is not known. They were not analysed in this session and
+stand in the pending list. IR drop was 1.18% on VDD and 0.79% on VSS at 1,373
+mW, against the top's 2.0%.

@@ -22,8 +22,11 @@ The top is not. Route 12, repaired on its extracted routed database
 slew over the limit and no hold miss in function mode. In the sign-off
 command's timing, electrical and clock groups it misses setup by 69.1 ps on
 315 endpoints, hold in shift mode by 5.0 ps on 3 scan inputs, and the 60 ps
-clock-pin slew at TT on 38 pins of one center-channel tree buffer. The top's
-last complete sign-off run is route 10. Every open item is
+clock-pin slew at TT on 38 pins of one center-channel tree buffer. Its full
+sign-off run failed routing too: 159 shorts and spacing misses between top
+nets and the north-row partitions at their pin edge, which the flow's router
+did not report. DRC, LVS, IR (1.18% VDD, 0.79% VSS) and the gate-level runs
+passed. Every open item is
 listed below and in `signoff/pending`.
 
 RTL freeze was declared at commit 63c916c. Since then the RTL has changed only
@@ -86,6 +89,9 @@ Open, with figures in `signoff/pending`:
   loads need another leaf buffer. The top's global-route stage still reads
   its SDC before any parasitics, which misplaces the port delays' reference
   (`runs/top-eco-12.rst`).
+- Top routing: 159 shorts and spacing misses on M1 to M6 at the north-row
+  partitions' pin edge (y 367.3 to 367.4 um) in the sign-off routing check of
+  route 12 repaired; not analysed.
 - Flat timing across the hierarchy (`make check-flat-timing`, run on route 12
   repaired and partition route 5 repaired) fails setup by the same -69.1 ps
   and hold at the NoC input ports (-86.2 ps at SS, -25.3 ps at FF, -82.2 ps
