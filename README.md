@@ -58,7 +58,7 @@ timing, electrical and clock groups alone (`--only timing,electrical,clocks`).
 | partition utilization | 54% (52% to 56%) | 54.65% | `scripts/check_utilization.tcl`, partition route 5 repaired |
 | plain top channels | at most 12 um | 9.4 to 9.5 um | `scripts/check_channels.tcl`, top route 10 |
 | SLVT share | at most 35% of cells | partition 14.09%, top 20.91% | `scripts/check_vt.tcl`, partition route 5 repaired, top route 10 |
-| static IR drop | 0.5% partition, 2.0% top | partition VDD 0.291%, VSS 0.345%; top VDD 1.27%, VSS 0.88% with 170 mW a partition | signoff `ir`, partition route 5 repaired, top route 10; maps in `runs/images/*_ir_*.png` |
+| static IR drop | 0.5% partition, 2.0% top | partition VDD 0.291%, VSS 0.345%; top VDD 1.18%, VSS 0.79% with 170 mW a partition | signoff `ir`, partition route 5 repaired, top route 12 repaired (full run, commit 3eec2cf); maps in `runs/images/*_ir_*.png` |
 | slew | Liberty's limits | partition: no pin over (worst data 307.5 ps, worst clock pin 44.1 ps at TT); top: 67 data pins up to 481 ps, 21 clock pins up to 114 ps (TT); route 12 repaired: no data pin over (worst 278 ps), 38 clock pins up to 72.2 ps | signoff `electrical`, `clocks` |
 | coverage | 90% lines and branches | met at both levels | signoff `coverage` |
 | size | about 224,000 cells (requirement's estimate) | 639,455 placed (corrected plan 648,000), 232 macros | `scripts/check_counts.py` |
