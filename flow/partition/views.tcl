@@ -84,6 +84,7 @@ if {![info exists ::env(CORNER)]} {
   write_abstract_lef -bloat_occupied_layers $output/kwle_partition.lef
   source flow/common/power_pin_segments.tcl
   split_power_pins $output/kwle_partition.lef 5.4
+  cover_outline_height $output/kwle_partition.lef
 
   # netlist without taps, fill and decaps, which have no timing view
   set physical {}

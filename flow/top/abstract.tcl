@@ -87,4 +87,5 @@ if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $output/kwle_partition.lef
   source flow/common/power_pin_segments.tcl
   split_power_pins $output/kwle_partition.lef 5.4
+  cover_outline_height $output/kwle_partition.lef
 }

@@ -7,6 +7,12 @@ file mkdir $reports
 set block [ord::get_db_block]
 source $kit/setRC.tcl
 set_wire_rc -clock -layer M5
+# A net that a repair changes is estimated from its Steiner tree. On the extraction of route 12
+# repaired, nets over 100 um had 0.76 to 0.82 times the platform's estimated wire capacitance but up to
+# 1.46 times its wire delay, being routed on the thin lower layers of the channels, and a path that the
+# repair had estimated at 0.0 ps read -69.1 ps. The estimate therefore takes M2's resistance and 0.84
+# times the platform's capacitance.
+set_wire_rc -signal -resistance 4.62311E-02 -capacitance 1.45591E-01
 set_dont_use $::env(DONT_USE)
 
 # The tree builder escapes the slashes of a module path in the names that it makes, and the SPEF
@@ -16,6 +22,19 @@ foreach object [concat [$block getInsts] [$block getNets]] {
     $object rename $plain
   }
 }
+
+# partition master
+# The floorplan read the placed partition's abstract, whose obstructions ended 1.057 um below the
+# outline's north edge, and the top routed wires in that gap. The routed partition reaches 0.168 um
+# into it, and the sign-off check found 159 shorts and spacing misses there (route 12 repaired). The
+# routed abstract, whose obstructions now span the outline's height, is taken here, ahead of the
+# repairs and the global route, and every net with a wire within 0.1 um of a new obstruction is routed
+# again.
+source flow/top/partition_master.tcl
+set strips [take_routed_partition_master $::env(PARTITION_ABSTRACT)/kwle_partition.lef \
+  [file join [file dirname $::env(OUTPUT)] routed_partition]]
+set strip_nets [dict keys [nets_on_strips $strips [expr {[$block getDbUnitsPerMicron] / 10}]]]
+puts "eco: [llength $strip_nets] nets with wires on the partitions' new obstructions"
 
 # parasitics
 # The global route's estimates of the long channel nets read far below the sign-off extraction (a
@@ -41,6 +60,13 @@ read_sdc constraints/kwle.sdc
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 set_max_fanout 24 [current_design]
+# The scan ports' paths are cut in function mode and timed in shift mode, where three scan inputs
+# missed hold at FF by 5.0 ps (route 12 repaired). Their cuts are taken off here, so that the hold
+# repair sees them with the same input delays (minimum 0) and the function clocks. Setup stays cut.
+unset_path_exceptions -from [get_ports {scan_in[*]}]
+unset_path_exceptions -to [get_ports {scan_out[*]}]
+set_false_path -setup -from [get_ports {scan_in[*]}]
+set_false_path -setup -to [get_ports {scan_out[*]}]
 # The SDC's port loads are timed only once the parasitics are read again.
 read_signoff_parasitics slow $::env(SPEF_SLOW)
 read_signoff_parasitics fast $::env(SPEF_FAST)
@@ -86,8 +112,13 @@ repair_design -slew_margin 20 -cap_margin 20
 # worst sink slew at the slow corner passes 55 ps is strengthened, as in the partition.
 source flow/common/clock_drivers.tcl
 strengthen_clock_drivers 55.0
+# A buffer at the strongest drive can still leave its far sinks over the limit: 38 clock pins under
+# clkbuf_4_3__f_core_clk_center_1 (BUFx16f, 24 sinks) reached 72.2 ps at TT in route 12 repaired.
+source flow/top/clock_split.tcl
+set split_nets [split_clock_drivers 55.0]
 
-repair_timing -setup -sequence sizeup,swap,buffer,vt_swap
+# The margin covers what the estimate of the changed nets may still miss against the extraction.
+repair_timing -setup -setup_margin 30 -sequence sizeup,swap,buffer,vt_swap
 # The kit's HB cells give the most delay for their area, so the hold repair alone may use them.
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 15
@@ -119,6 +150,11 @@ foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] old [lindex [dict get $before $name] 1] new $now {
       if {$old ne $new} {
         lappend routed_again $iterm
+        # The pin's former net keeps a wire to it.
+        set former [$block findNet $old]
+        if {$old ne "" && $former ne "NULL" && [$former getSigType] ni {POWER GROUND}} {
+          dict set nets $old $former
+        }
       }
     }
     if {[llength $routed_again]} {
@@ -192,6 +228,30 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: $repaired nets of changed cells and [expr {[dict size $nets] - $repaired}] nets split inside a pin to route again"
+
+# The nets on the partitions' new obstructions and those of the split clock buffers are routed again
+# too. Each is taken off and put back on its driver, so that the incremental global route, which
+# routes only the nets whose pins change, gives it new guides around the obstructions.
+set moved 0
+foreach name [concat $strip_nets $split_nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [dict exists $nets $name]} continue
+  dict set nets $name $net
+  incr moved
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      $bterm disconnect
+      $bterm connect $net
+    }
+  }
+}
+puts "eco: $moved nets on the partitions' new obstructions or under split clock buffers to route again"
 foreach net [dict values $nets] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {

@@ -6,27 +6,11 @@ set reports $::env(REPORTS)
 file mkdir $reports
 
 # partition master
-# The routed partition's abstract is read again under a library name of its own and every copy takes
-# its master, so that the database carries the pin and obstruction shapes of the partition that the GDS
-# holds rather than those of the abstract that the floorplan read.
-set db [ord::get_db]
+# The routed partition's abstract, unless the repair stage already took it (flow/top/partition_master.tcl).
 set block [ord::get_db_block]
-# The copy stays out of the DEF's folder, whose LEFs KLayout would read along with the GDS.
-file mkdir [file join [file dirname $::env(OUTPUT)] routed_partition]
-set lef [file join [file dirname $::env(OUTPUT)] routed_partition kwle_partition_routed.lef]
-file copy -force $::env(PARTITION_ABSTRACT)/kwle_partition.lef $lef
-read_lef -library $lef
-set routed [[$db findLib kwle_partition_routed] findMaster kwle_partition]
-set older [[$db findLib kwle_partition] findMaster kwle_partition]
-if {[$routed getWidth] != [$older getWidth] || [$routed getHeight] != [$older getHeight]} {
-  error "the routed partition's outline differs from the floorplan's"
-}
-foreach inst [$block getInsts] {
-  if {[$inst getMaster] eq $older && ![$inst swapMaster $routed]} {
-    error "[$inst getName] does not take the routed partition's master"
-  }
-}
-odb::dbLib_destroy [$db findLib kwle_partition]
+source flow/top/partition_master.tcl
+take_routed_partition_master $::env(PARTITION_ABSTRACT)/kwle_partition.lef \
+  [file join [file dirname $::env(OUTPUT)] routed_partition]
 
 # filler
 # Each threshold flavour has its own implant layer, so each needs fillers of its own flavour.

@@ -105,6 +105,7 @@ $(TOP)/route.odb: $(TOP)/groute.odb flow/top/route.tcl
 TOP_ECO_PARASITICS := $(TOP)/eco-parasitics
 
 $(TOP)/eco.odb: $(TOP)/route.odb flow/top/eco.tcl flow/common/libraries.tcl flow/common/clock_drivers.tcl $(TOP_SDC) \
+  flow/top/partition_master.tcl flow/top/clock_split.tcl \
   $(PARTITION_VIEWS)/kwle_partition.lef
 	signoff run signoff/kwle.toml --only parasitics -D odb=$(TOP)/route.odb --out $(TOP_ECO_PARASITICS)
 	$(TOP_STAGE_ENV) PARTITION_ABSTRACT=$(PARTITION_VIEWS) INPUT=$< OUTPUT=$@ \
@@ -112,7 +113,20 @@ $(TOP)/eco.odb: $(TOP)/route.odb flow/top/eco.tcl flow/common/libraries.tcl flow
 	  $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/top/eco.tcl \
 	  2>&1 | tee $(TOP)/logs/eco.log; test $${PIPESTATUS[0]} -eq 0
 
-$(TOP)/final.odb: $(TOP)/eco.odb flow/top/final.tcl flow/top/clock_report.tcl $(TOP_SDC) \
+# A second round on the extraction of the first: the first round's new nets are estimated, and on
+# route 12 its setup repair, estimated at 0.0 ps, read -69.1 ps once extracted.
+TOP_ECO2_PARASITICS := $(TOP)/eco2-parasitics
+
+$(TOP)/eco2.odb: $(TOP)/eco.odb flow/top/eco.tcl flow/common/libraries.tcl flow/common/clock_drivers.tcl $(TOP_SDC) \
+  flow/top/partition_master.tcl flow/top/clock_split.tcl \
+  $(PARTITION_VIEWS)/kwle_partition.lef
+	signoff run signoff/kwle.toml --only parasitics -D odb=$(TOP)/eco.odb --out $(TOP_ECO2_PARASITICS)
+	$(TOP_STAGE_ENV) PARTITION_ABSTRACT=$(PARTITION_VIEWS) INPUT=$< OUTPUT=$@ \
+	  SPEF_SLOW=$(TOP_ECO2_PARASITICS)/parasitics/SS.spef SPEF_FAST=$(TOP_ECO2_PARASITICS)/parasitics/FF.spef \
+	  $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/top/eco.tcl \
+	  2>&1 | tee $(TOP)/logs/eco2.log; test $${PIPESTATUS[0]} -eq 0
+
+$(TOP)/final.odb: $(TOP)/eco2.odb flow/top/final.tcl flow/top/clock_report.tcl flow/top/partition_master.tcl $(TOP_SDC) \
   $(PARTITION_VIEWS)/kwle_partition.lef
 	$(OPENROAD_TOP_ROUTED_STAGE)
 
