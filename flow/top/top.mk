@@ -102,31 +102,24 @@ $(TOP)/route.odb: $(TOP)/groute.odb flow/top/route.tcl
 # The global route's estimates of the long channel nets read far lighter than the extraction, so the
 # last slew, setup, hold and clock-pin misses are repaired on it and only the changed nets are routed
 # again.
-TOP_ECO_PARASITICS := $(TOP)/eco-parasitics
-
-$(TOP)/eco.odb: $(TOP)/route.odb flow/top/eco.tcl flow/common/libraries.tcl flow/common/clock_drivers.tcl $(TOP_SDC) \
-  flow/top/partition_master.tcl flow/top/clock_split.tcl \
-  $(PARTITION_VIEWS)/kwle_partition.lef
-	signoff run signoff/kwle.toml --only parasitics -D odb=$(TOP)/route.odb --out $(TOP_ECO_PARASITICS)
-	$(TOP_STAGE_ENV) PARTITION_ABSTRACT=$(PARTITION_VIEWS) INPUT=$< OUTPUT=$@ \
-	  SPEF_SLOW=$(TOP_ECO_PARASITICS)/parasitics/SS.spef SPEF_FAST=$(TOP_ECO_PARASITICS)/parasitics/FF.spef \
+# Each round reads the sign-off extraction of the database before it. A round's own new nets are
+# estimated, so a later round repairs what the extraction then shows: on route 12 the first round's
+# setup repair, estimated at 0.0 ps, read -69.1 ps once extracted, and the second round's -1.9 ps read
+# -15.2 ps, with four data slews over the limit on nets that it had routed again.
+define top_eco_round
+$(TOP)/$(2).odb: $(TOP)/$(1).odb flow/top/eco.tcl flow/common/libraries.tcl flow/common/clock_drivers.tcl $(TOP_SDC) \
+  flow/top/partition_master.tcl flow/top/clock_split.tcl $(PARTITION_VIEWS)/kwle_partition.lef
+	signoff run signoff/kwle.toml --only parasitics -D odb=$(TOP)/$(1).odb --out $(TOP)/$(2)-parasitics
+	$(TOP_STAGE_ENV) PARTITION_ABSTRACT=$(PARTITION_VIEWS) INPUT=$$< OUTPUT=$$@ \
+	  SPEF_SLOW=$(TOP)/$(2)-parasitics/parasitics/SS.spef SPEF_FAST=$(TOP)/$(2)-parasitics/parasitics/FF.spef \
 	  $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/top/eco.tcl \
-	  2>&1 | tee $(TOP)/logs/eco.log; test $${PIPESTATUS[0]} -eq 0
+	  2>&1 | tee $(TOP)/logs/$(2).log; test $$$${PIPESTATUS[0]} -eq 0
+endef
+$(eval $(call top_eco_round,route,eco))
+$(eval $(call top_eco_round,eco,eco2))
+$(eval $(call top_eco_round,eco2,eco3))
 
-# A second round on the extraction of the first: the first round's new nets are estimated, and on
-# route 12 its setup repair, estimated at 0.0 ps, read -69.1 ps once extracted.
-TOP_ECO2_PARASITICS := $(TOP)/eco2-parasitics
-
-$(TOP)/eco2.odb: $(TOP)/eco.odb flow/top/eco.tcl flow/common/libraries.tcl flow/common/clock_drivers.tcl $(TOP_SDC) \
-  flow/top/partition_master.tcl flow/top/clock_split.tcl \
-  $(PARTITION_VIEWS)/kwle_partition.lef
-	signoff run signoff/kwle.toml --only parasitics -D odb=$(TOP)/eco.odb --out $(TOP_ECO2_PARASITICS)
-	$(TOP_STAGE_ENV) PARTITION_ABSTRACT=$(PARTITION_VIEWS) INPUT=$< OUTPUT=$@ \
-	  SPEF_SLOW=$(TOP_ECO2_PARASITICS)/parasitics/SS.spef SPEF_FAST=$(TOP_ECO2_PARASITICS)/parasitics/FF.spef \
-	  $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/top/eco.tcl \
-	  2>&1 | tee $(TOP)/logs/eco2.log; test $${PIPESTATUS[0]} -eq 0
-
-$(TOP)/final.odb: $(TOP)/eco2.odb flow/top/final.tcl flow/top/clock_report.tcl flow/top/partition_master.tcl $(TOP_SDC) \
+$(TOP)/final.odb: $(TOP)/eco3.odb flow/top/final.tcl flow/top/clock_report.tcl flow/top/partition_master.tcl $(TOP_SDC) \
   $(PARTITION_VIEWS)/kwle_partition.lef
 	$(OPENROAD_TOP_ROUTED_STAGE)
 
