@@ -39,6 +39,8 @@ partition route 5                   532f8ad   global rt.  -5.6      -9.8      +1
 partition route 5                   532f8ad   routed      -4.6      -4.6      +5.2      0         0      not read
 partition route 5 repaired          db7a95a   sign-off    +2.8      0         +9.1      0         0      12,077
 top route 12 repaired               3eec2cf   routed      -69.1     -12,320   -5.0      0         0      not read
+top route 12 repaired, round 2      b84cfdc   routed      -15.2     -60.7     +4.9      0         0      not read
+top route 12 repaired, round 3      202a0cc   sign-off    -14.3     -59.8     +14.6     0         0      5,435
 ==================================  ========  ==========  ========  ========  ========  ========  =====  ==========
 
 Placement runs marked "(older)" were made on the way to commit 3b51a13 with
@@ -66,10 +68,11 @@ The CI run on commit b522269 (``.ci/run`` in a clean clone with an empty
 HOME, alone on the machine) passed in 19.9 minutes, and the run on commit
 3eec2cf in 22.1 minutes beside the top's repair stage on 10 threads. The run
 on commit 82bcc5d passed in 61.5 minutes at a lower priority beside the top's
-full sign-off run on 12 jobs. The rows marked "routed"
+full sign-off run on 12 jobs, and the run on commit b84cfdc in 22 minutes
+beside the top's final stage and sign-off groups. The rows marked "routed"
 are the sign-off command's timing, electrical and clock groups alone
-(``--only timing,electrical,clocks``) on the final database, not a full
-sign-off run. The hold of top route 12 repaired is in shift mode; in function
+(``--only timing,electrical,clocks``, with ``routing`` for round 2) on the
+final database, not a full sign-off run. The hold of top route 12 repaired is in shift mode; in function
 mode it is +14.0 ps.
 
 Records:
@@ -88,5 +91,6 @@ Records:
 - top route 12, with the routing blockages ending at the abstract's obstructions: ``top-route-12.rst``
 - partition route 5 repaired on its extracted database, SIGNOFF PASS: ``partition-eco-5.rst``
 - top route 12 repaired on its extracted database: ``top-eco-12.rst``
+- top route 12, second and third repair rounds, the abstracts' obstructions over the outline's height: ``top-eco-12-rounds.rst``
 
 Pictures are in ``images/`` and short report excerpts in ``excerpts/``.
