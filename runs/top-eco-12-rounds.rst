@@ -8,8 +8,8 @@ endpoints, hold -5.0 ps in shift mode on 3 scan inputs and 38 clock pins over
 two more rounds of the repair stage (``flow/top/eco.tcl``), each on the
 sign-off command's extraction of the database before it
 (``signoff run signoff/kwle.toml --only parasitics``). The flow of these
-rounds is commit b84cfdc, the third round's make rule the commit of this
-record.
+rounds is commit b84cfdc; the make rule of each round, with the final
+database taken from the third, is commit 34bc7cb.
 
 Routing shorts at the north row's outer edge
 --------------------------------------------
