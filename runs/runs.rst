@@ -69,7 +69,8 @@ HOME, alone on the machine) passed in 19.9 minutes, and the run on commit
 3eec2cf in 22.1 minutes beside the top's repair stage on 10 threads. The run
 on commit 82bcc5d passed in 61.5 minutes at a lower priority beside the top's
 full sign-off run on 12 jobs, and the run on commit b84cfdc in 22 minutes
-beside the top's final stage and sign-off groups. The rows marked "routed"
+beside the top's final stage and sign-off groups, and the run on commit
+908f79d in 18 minutes alone. The rows marked "routed"
 are the sign-off command's timing, electrical and clock groups alone
 (``--only timing,electrical,clocks``, with ``routing`` for round 2) on the
 final database, not a full sign-off run. The hold of top route 12 repaired is in shift mode; in function
