@@ -65,7 +65,14 @@ every check of the target passed.
 Each Liberty model is written in a session with only its own corner loaded:
 SS at 0.63 V and 100 C, TT at 0.70 V and 25 C, FF at 0.77 V and 0 C. The
 models carry propagated clocks, the 5% OCV derate and no port driver, because
-``write_timing_model`` would add the driver's delay to every arc. ASAP7 has one
+``write_timing_model`` would add the driver's delay to every arc. The model's
+setup and hold checks are scalars, taken at the slew that the writing session
+gives each port. The partition's setup checks are therefore taken with every
+data port at 120 ps, and each data pin carries ``max_transition : 120.0``, so
+that the top's electrical repair and its sign-off hold the pin there; its hold
+checks keep 0 ps, the fastest edge. Taken at 0 ps, the setup checks had read
+u_partition_3's ``link_data[15]`` (103 ps at the pin) 41 ps later than flat
+timing did (top route 12, third repair round). ASAP7 has one
 extraction rule set, so the three SPEF files of a level hold the same
 extraction, which equals the sign-off run's extraction of the same database.
 The SPEF header names ``|`` as the divider, because the flat netlists keep the

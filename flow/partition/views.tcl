@@ -192,6 +192,15 @@ if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# data port slew
+# The model's setup and hold arcs are scalars, taken at the slew that this session gives each port.
+# At 0 ps the setup arcs left out the slope that the top's long wires bring to the port's first cell:
+# flat timing of top route 12 read u_partition_3's link_data[15] (103 ps at the pin) 41 ps later than
+# the model did. The setup arcs therefore take every data port at the slew that the top keeps at a
+# partition pin (flow/top/eco.tcl holds it there); hold keeps 0 ps, the fastest edge, its worst case.
+set data_port_slew 120.0
+set_input_transition -max $data_port_slew [all_inputs -no_clocks]
+
 write_sdc -no_timestamp $output/kwle_partition_${corner}_model_read.sdc
 set written [open $output/kwle_partition_${corner}_model_read.sdc]
 set driven [regexp -line {^set_driving_cell} [read $written]]
@@ -201,4 +210,38 @@ if {$driven} {
 }
 
 write_timing_model -library_name kwle_partition_$corner -cell_name kwle_partition $output/kwle_partition_$corner.lib
+
+# The data ports carry that slew as their limit, so that the top's electrical repair and its sign-off
+# hold every partition pin to the slew at which the arcs were taken. The library's time unit is 1 ps.
+set file [open $output/kwle_partition_$corner.lib]
+set text [read $file]
+close $file
+if {![regexp {time_unit\s*:\s*"1ps"} $text]} {
+  error "views: the model's time unit is not 1 ps"
+}
+set data_ports {}
+foreach port [all_inputs -no_clocks] {
+  dict set data_ports [get_full_name $port] 1
+}
+set limited 0
+set result ""
+set at 0
+foreach {whole name indent} [regexp -all -inline -indices {pin\("([^"]+)"\) \{\n( *)direction : input;\n} $text] {
+  lassign $whole start end
+  if {![dict exists $data_ports [string range $text {*}$name]]} {
+    continue
+  }
+  append result [string range $text $at $end]
+  append result "[string range $text {*}$indent]max_transition : [format %.1f $data_port_slew];\n"
+  set at [expr {$end + 1}]
+  incr limited
+}
+append result [string range $text $at end]
+if {$limited != [dict size $data_ports]} {
+  error "views: $limited input pins limited in the model, against [dict size $data_ports] data ports"
+}
+set file [open $output/kwle_partition_$corner.lib w]
+puts -nonewline $file $result
+close $file
+puts "views: $limited data ports limited to [format %.1f $data_port_slew] ps"
 puts "views: $corner model from $parasitics, [expr {$::clock_tree_built ? "propagated" : "ideal"}] clock"

@@ -106,7 +106,31 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] $nets]
 }
 
+# edits of the round
+# A round may move tree branches against each other where the extraction shows a skew that the repairs
+# cannot absorb, or shrink a hold buffer that a setup path can no longer afford (ECO_EDITS, named and
+# explained in flow/top/top.mk). The repairs then time the edited design; the hold repair puts back
+# what a load still needs.
+if {[info exists ::env(ECO_EDITS)] && [string trim $::env(ECO_EDITS)] ne ""} {
+  source flow/top/eco_edits.tcl
+  set edited_nets [apply_eco_edits $::env(ECO_EDITS)]
+  puts "eco: edits change the pins of [llength $edited_nets] nets"
+  # Those nets lose their extracted parasitics with the pins that they change, so they are estimated.
+  foreach name $edited_nets {
+    set net [sta::find_net $name]
+    if {$net ne "NULL"} {
+      est::estimate_parasitic_net $net
+    }
+  }
+  report_eco $reports edits
+}
+
 repair_design -slew_margin 20 -cap_margin 20
+# The repairs read the parasitics that the last timing update left, and the electrical repair's new
+# nets are estimated only at the next one: the fourth round of route 12 went into its setup repair at
+# +1.6 ps while the electrical repair's buffers on the link nets had made it -23.8 ps, and ended there.
+# So the design is timed, and reported, after each repair.
+report_eco $reports design
 
 # The collector's leaves gave clock-pin slews up to 114 ps at the typical corner. A tree buffer whose
 # worst sink slew at the slow corner passes 55 ps is strengthened, as in the partition.
@@ -119,10 +143,12 @@ set split_nets [split_clock_drivers 55.0]
 
 # The margin covers what the estimate of the changed nets may still miss against the extraction.
 repair_timing -setup -setup_margin 30 -sequence sizeup,swap,buffer,vt_swap
+report_eco $reports setup
 # The kit's HB cells give the most delay for their area, so the hold repair alone may use them.
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 15
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+report_eco $reports hold
 
 # The hold buffers can load a net past the slew limit, so the electrical repair runs once more.
 repair_design -slew_margin 20 -cap_margin 20
