@@ -1,18 +1,18 @@
 name,figure,value
 kwle,bench_pixels_per_kcycle,795
-kwle,cell_area_um2,5435.06
+kwle,cell_area_um2,5462.35
 kwle,core_area_um2,351755
 kwle,die_area_um2,354601
 kwle,excepted_endpoints,616
 kwle,exceptions,13
-kwle,hold_slack_ns,0.014551
+kwle,hold_slack_ns,0.015001
 kwle,max_delays_ns,16.4145
 kwle,period_ns,0.943
 kwle,power_mw,1372.71
-kwle,setup_slack_ns,-0.014259
+kwle,setup_slack_ns,0.010313
 kwle,synth_cells,26933
 kwle,timed_endpoints,23924
-kwle,wire_length_um,1.01304e+06
+kwle,wire_length_um,1.01328e+06
 kwle_partition,bench_bin_update_cycles,4
 kwle_partition,bench_queued_tile_cycles,4759
 kwle_partition,bench_tile_cycles,2503
