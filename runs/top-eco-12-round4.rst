@@ -153,7 +153,7 @@ Full sign-off run
 -----------------
 
 ``signoff run signoff/kwle.toml -j 11 --record`` at commit e1dfb21 (out
-``build/signoff/kwle``, 77 minutes beside the flat timing and scan runs):
+``build/signoff/kwle``, 82 minutes beside the flat timing and scan runs):
 
 ::
 
