@@ -10,9 +10,11 @@ its own clock and reset. The NoC, AHB-Lite and scan ports and the core and
 fabric clocks and resets are on the north edge.
 
 The views are written by ``make handoff`` from the final databases of both
-levels. The figures below come from partition route 3 and top route 10, from
-their full sign-off runs and from the hand-off session on the two databases,
-and each figure names its run. The top's pin positions come from top route
+levels. The figures below come from partition route 5 after its repair stage
+and top route 12 after its fourth repair round, from their full sign-off runs
+(both SIGNOFF PASS) and from the hand-off session on the two databases, and
+each figure names its run; a figure that names partition route 3 or top route
+10 was not measured again. The top's pin positions come from top route
 11, which moved the NoC result ports next to ``core_clk``. Both levels have the outline fixed at RTL
 freeze (specification, section *Die*).
 
@@ -24,8 +26,9 @@ below into ``<folder>/partition`` and ``<folder>/top``, checks each of them and
 lists them in ``<folder>/MANIFEST`` with their SHA-256, the commit, the files
 of the checkout that differ from it, and the run folders and hashes of the two
 databases. A failing step stops the target. The current views were made from
-``build/partition`` (partition route 3) and ``build/top`` (top route 10), and
-every check of the target passed.
+``build/partition`` (partition route 5 repaired) and ``build/top`` (top route
+12, fourth round) at commit c58ee0b, and every check of the target passed (25
+files).
 
 .. list-table::
    :header-rows: 1
@@ -81,8 +84,8 @@ resolved for one mode on the extracted slow corner, with every port budget as a
 number and its reference register named. The feed points come from the top's
 sign-off configuration, or from the copy that ``HANDOFF_FEEDS`` names, and the
 target stops when a point misses the M9 pins of the top's database. The views
-of top route 10 took the committed feed points, which its sign-off run also
-read.
+of top route 12 after its fourth repair round took the committed feed points
+(1,410), which its sign-off run also read (528 on ``VDD``, 882 on ``VSS``).
 
 The clock tree paths of the top's models are written again from the clock
 latency report, without the derate. When the earliest or latest sink of a clock
@@ -197,28 +200,37 @@ the hand-off model gives the pin, without the derate.
      - Liberty view, min to max
    * - ``kwle/core_clk``
      - SS, TT, FF
-     - 755.4, 561.8, 449.7 (top route 10)
-     - 639.5 to 830.7, 497.9 to 638.3, 406.6 to 526.1
+     - 760.6, 566.7, 454.8 (top route 12, round 4)
+     - 596.5 to 805.9, 465.7 to 612.3, 390.1 to 501.4
    * - ``kwle/fab_clk``
      - SS, TT, FF
-     - 103.9, 77.3, 62.3 (top route 10)
-     - 82.0 to 89.1, 63.4 to 68.8, 52.8 to 57.1
+     - 97.4, 71.8, 56.8 (top route 12, round 4)
+     - 66.7 to 73.4, 52.3 to 58.1, 43.7 to 49.0
    * - ``kwle/xb_clk``
      - SS, TT, FF
-     - 599.9, 492.2, 431.1 (top route 10)
-     - 549.3 to 625.2, 448.5 to 516.8, 391.5 to 455.1
+     - 624.5, 512.7, 449.5 (top route 12, round 4)
+     - 563.7 to 667.8, 460.9 to 553.7, 401.7 to 488.4
    * - ``kwle_partition/core_clk``
      - SS, TT, FF
-     - 346.2, 250.4, 195.8 (partition route 3)
-     - 281.3 to 420.0, 207.2 to 299.8, 164.2 to 230.5
+     - 347.9, 252.7, 198.3 (partition route 5 repaired)
+     - 272.1 to 452.0, 202.2 to 323.2, 161.2 to 249.2
 
-Inside top route 10, ``core_clk`` reaches the eight partition pins at 369.0 to
-416.5 ps at SS without the derate, 346 to 394 ps ahead of the top's own flops
-(mean 762.6 ps). The partition's mean insertion delay at SS is 346.2 ps.
+The fourth repair round of top route 12 took two of the delay buffers shared
+by the top's own ``core_clk`` flops out of the tree (52 ps at SS), because the
+link receivers behind the partition pins are clocked near the partitions'
+clock root, well ahead of the partition's latest clock tree path, which the
+tree stage had balanced the top's flops against. The final stage's clock
+report, on its own extraction and without the derate, puts the eight
+partition pins at 154.5 to 167.1 ps and the top's own flops at a mean of
+659.9 ps at SS; it reads lower than the sign-off run, and the difference was
+not analysed.
 
-The through-bus stage groups must lie within 30 ps of their mean. Top route 10
-had 5.4 ps at global route. On the extracted routed top the hand-off session
-measures the arrivals below, without the derate.
+The through-bus stage groups must lie within 30 ps of their mean. The final
+stage of top route 12, round 4, reads them at 14.5 ps from their mean of
+309.6 ps at SS (west 321.6, middle 295.1, east 312.1 ps, on its own
+extraction, without the derate). The table below is the hand-off session's
+measurement on the extracted top route 10, kept for reference; it was not
+measured again.
 
 =======  ========  ========  ========  ========  ===============
 Corner   West      Middle    East      Mean      Largest offset
@@ -334,17 +346,17 @@ shape of its own supply, which the hand-off checks.
      - Block
      - Source
    * - power on the workload, TT
-     - 152.4 mW, of it 120.3 mW in the 29 macros
-     - 8 x 152.4 + 13.1 = 1,232 mW
-     - partition route 3, top route 10 (top's own 13.1 mW)
+     - 152.5 mW (route 5 repaired); of it 120.3 mW in the 29 macros (route 3)
+     - 8 x 152.5 + 12.7 = 1,233 mW
+     - partition route 5 repaired, top route 12 round 4 (top's own 12.7 mW)
    * - current at 0.7 V
      - 218 mA
      - 1.76 A
      - from the power above
    * - power in the top's sign-off run
      - 170 mW, 243 mA at 0.7 V
-     - 8 x 170 + 13.1 = 1,373 mW, 1.96 A at 0.7 V
-     - top's limits, top route 10
+     - 8 x 170 + 12.7 = 1,373 mW, 1.96 A at 0.7 V
+     - top's limits, top route 12 round 4
    * - estimate
      - 170 mW (270 mA at 0.63 V)
      - about 1.5 W
@@ -357,18 +369,18 @@ runs at 0.7 V.
 =============  ====================  ==========================  ==========================
 Level          Budget                ``VDD``                     ``VSS``
 =============  ====================  ==========================  ==========================
-partition      0.5%, 3.5 mV          2.04 mV, 0.29% (route 3)    2.23 mV, 0.319% (route 3)
-top            2.0%, 14 mV           8.92 mV, 1.27% (route 10)   6.13 mV, 0.876% (route 10)
+partition      0.5%, 3.5 mV          2.04 mV, 0.291% (route 5)   2.42 mV, 0.345% (route 5)
+top            2.0%, 14 mV           8.27 mV, 1.181% (route 12)  5.62 mV, 0.803% (route 12)
 =============  ====================  ==========================  ==========================
 
 The top's analysis draws 170 mW from each partition, the figure of the top's
 limits, through the partition's M6 power pins. The partition's abstract writes
 each M6 power strap as segments of 5.4 um, so that the current enters along
-the strap as the partition draws it. The worst drops of top route 10 lie on
-``core_clk`` buffers, ``VDD`` at ``clkbuf_1_0__f_core_clk_north_2`` (468.45,
-348.03 um) and ``VSS`` at ``clkbuf_4_14__f_core_clk_center_3`` (702.16, 224.10
-um). Added, the worst drops of the two levels are 1.56% on ``VDD`` and 1.20%
-on ``VSS``, against the 2.5% limit.
+the strap as the partition draws it. The top figures are from the full
+sign-off run of route 12 after its fourth repair round, the partition's from
+route 5 repaired; the drop maps are ``runs/images/*_ir_*.png``. Added, the
+worst drops of the two levels are 1.47% on ``VDD`` and 1.15% on ``VSS``,
+against the 2.5% limit.
 
 Scan
 ----
@@ -380,10 +392,10 @@ chains take the last ports.
 =============  ======================  ============  =====================================
 Top chains     Content                 Clock         Flops a chain
 =============  ======================  ============  =====================================
-0 to 191       partition chains        ``core_clk``  520 or 521 (partition route 3)
-192 to 197     top                     ``core_clk``  368 to 370 (top route 10)
-198 to 206     top, through-bus        ``xb_clk``    343 to 345 (top route 10)
-207            top, fabric side        ``fab_clk``   84 (top route 10)
+0 to 191       partition chains        ``core_clk``  520 or 521 (partition route 5)
+192 to 197     top                     ``core_clk``  368 to 372 (top route 12)
+198 to 206     top, through-bus        ``xb_clk``    343 to 345 (top route 12)
+207            top, fabric side        ``fab_clk``   84 (top route 12)
 =============  ======================  ============  =====================================
 
 No chain crosses a clock domain, ends on the first stage of a synchronizer or
@@ -394,8 +406,9 @@ ten ``core_clk`` cycles before and after each change, because the flow gives
 its buffer tree a multicycle path of ten core cycles. In ``func`` the scan
 ports carry no data and are not timed.
 
-The scan shift simulation passed on all 208 ports of top route 10 and on the
-24 chains of partition route 3, with the ``scan_en`` stability check.
+The scan shift simulation passed on all 208 ports of top route 12 after its
+fourth repair round and on the 24 chains of partition route 5 repaired, with
+the ``scan_en`` stability check.
 
 Reduced kit
 -----------
@@ -420,52 +433,34 @@ Estimates
 - Power comes from a bench run without cell delays, so glitch power is left
   out.
 - The top's power and IR drop count 170 mW for each partition, the figure of
-  the top's limits, rather than the 152.4 mW that the partition's own run
+  the top's limits, rather than the 152.5 mW that the partition's own run
   measured.
 
 Known limitations
 -----------------
 
-Each limitation that a sign-off check reports has a row in
-``signoff/pending``, given below. Partition route 3 signed off with no
-pending row, so every row is the top's (top route 10).
+Both levels signed off with ``signoff/pending`` empty: partition route 5
+repaired and top route 12 after its fourth repair round. The limitations
+below are not reported by a sign-off check.
 
 .. list-table::
    :header-rows: 1
 
    * - Limitation
-     - Pending row
-   * - top: setup -103.5 ps at SS from the result flag of link branch 0 to
-       the collector's FIFO entries, 189 of 11,074 endpoints
-     - ``kwle:slack:setup/func/SS``
-   * - top: hold -8.3 ps at FF on 6 scan paths from the core reset
-       synchronizer to the SI pins of the distributor's link data
-     - ``kwle:slack:hold/func/FF``, ``kwle:slack:hold/shift/FF``
-   * - top: data pins over the 320 ps slew limit on long-wire repeaters in
-       the center channel, 67 at SS (worst 481 ps), 19 at TT (474 ps) and 14
-       at FF (473 ps)
-     - ``kwle:electrical:slew/func/SS``, ``/TT``, ``/FF`` and
-       ``kwle:electrical:slew/shift/SS``, ``/TT``, ``/FF``
-   * - top: 21 of 5,389 clock pins over 60 ps at TT, worst 114 ps at
-       ``u_collector/entry[1][3]``
-     - ``kwle:clocks:slew/func/TT``, ``kwle:clocks:slew/shift/TT``
-   * - top: one gate-level run (``resets``, seed 3) failed on a reset-cycle
-       count of the bench, which is fixed in the bench. The gate-level check
-       run alone on route 10 then passed 24 of 24, and the full run was not
-       repeated.
-     - ``kwle:gatesim:final/test=resets,seed=1``
-   * - flat timing of top route 10 with partition route 3 at the slow corner:
-       setup -103.5 ps on the same collector path, and hold -26.5 ps in
-       ``func`` (-17.8 ps in ``shift``) from the input port ``noc_out_ready``
-       into the collector. The flat session times the port from a clock
-       arrival other than that of the sign-off run's reference register, and
-       the difference was not analysed further.
-     - none, the project's own check
-   * - through-bus stage groups 29.1 ps from their mean at SS, against 30 ps
-     - none, not measured by a sign-off check
+     - Where it is recorded
+   * - the signed-off databases come from a chain of flow versions, and a
+       clean rebuild with the current flow has not been run; the fourth
+       round's tree and hold-buffer edits name instances of top route 12
+     - README, ``runs/top-eco-12-round4.rst``
+   * - the partition's setup checks are taken at 120 ps on every data port;
+       on the link into ``u_partition_3`` the view still reads about 8 ps
+       more slack than flat timing (+25.3 against +17.0 ps), not analysed
+     - ``runs/top-eco-12-round4.rst``
+   * - the top's repair stage reads 38 ps more hold than the sign-off run on
+       the through-bus input ``xbw_wr_valid`` at FF, not analysed
+     - ``runs/top-eco-12-round4.rst``
    * - the top's Liberty models hold function mode only, so scan timing
        comes from the shift SDC
      - none
-   * - the partition's slew repair on the extracted database is not in the
-       flow, since its detailed route stops (DRT-1231). Route 3 needed none.
-     - none
+   * - the memories have a typical view only (see *Estimates*)
+     - specification

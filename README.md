@@ -80,7 +80,11 @@ simulation, and flat timing across the hierarchy in both modes at both
 corners). The partition's Liberty views were written again at commit 8a18bf7:
 their setup checks take every data port at 120 ps and each data pin carries a
 120 ps slew limit (flat timing had read the link into the partitions 41 ps
-later than the views did); their LEF, netlist and SPEF are the same.
+later than the views did); their LEF, netlist and SPEF are the same. `make
+handoff` wrote the hand-off views of both signed-off databases at commit
+c58ee0b (25 files, every check of the target passed), and
+`doc/integration.rst` takes its figures from them and from the two sign-off
+runs.
 
 Open:
 
