@@ -71,7 +71,9 @@ HOME, alone on the machine) passed in 19.9 minutes, and the run on commit
 on commit 82bcc5d passed in 61.5 minutes at a lower priority beside the top's
 full sign-off run on 12 jobs, and the run on commit b84cfdc in 22 minutes
 beside the top's final stage and sign-off groups, and the run on commit
-908f79d in 18 minutes alone. The rows marked "routed"
+908f79d in 18 minutes alone. The run on commit c58ee0b passed in 16 minutes
+beside ``make handoff`` on 4 threads, and the run on commit a346cc7 in 14
+minutes alone. The rows marked "routed"
 are the sign-off command's timing, electrical and clock groups alone
 (``--only timing,electrical,clocks``, with ``routing`` for round 2) on the
 final database, not a full sign-off run. The hold of top route 12 repaired is in shift mode; in function
