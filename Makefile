@@ -68,12 +68,35 @@ PARTITION := build/partition
 STAGE_ENV := KIT=$(KIT) DONT_USE="$(DONT_USE)" NETLIST=$(PARTITION_NETLIST) REPORTS=$(PARTITION)/reports
 COMMON_TCL := flow/common/lefs.tcl flow/common/libraries.tcl
 
+# thread counts
+# The placers, the clock tree builder and the detailed router repeat a result exactly only at the same
+# thread count, so every stage that makes a database runs at a fixed count whatever NUM_CORES says: the
+# count of the run that made the signed-off partition, and for the top the count its stages need to end
+# in time. The detailed routes peak at about 32 GB (partition) and 18 GB (top), so the two do not run
+# side by side.
+THREADS.$(PARTITION)/floorplan.odb := 11
+THREADS.$(PARTITION)/macros.odb := 11
+THREADS.$(PARTITION)/pins.odb := 11
+THREADS.$(PARTITION)/taps.odb := 11
+THREADS.$(PARTITION)/pdn.odb := 11
+THREADS.$(PARTITION)/scan.odb := 11
+THREADS.$(PARTITION)/place.odb := 11
+THREADS.$(PARTITION)/stitch.odb := 11
+THREADS.$(PARTITION)/cts.odb := 11
+THREADS.$(PARTITION)/groute.odb := 8
+THREADS.$(PARTITION)/route.odb := 11
+THREADS.$(PARTITION)/eco.odb := 10
+THREADS.$(PARTITION)/final.odb := 8
+THREADS.views := 4
+# $(call threads,result)
+threads = $(or $(THREADS.$(1)),$(NUM_CORES))
+
 # $(call partition_stage,result,input,script,other inputs)
 define partition_stage
 $(eval $(call content_stamp,$(1),$(2) $(3) $(4)))
 $(1): $(1).inputs
 	@mkdir -p $(PARTITION)/logs
-	$$(STAGE_ENV) INPUT=$(2) OUTPUT=$$@ $$(OPENROAD) -exit -no_init -threads $$(NUM_CORES) $(3) \
+	$$(STAGE_ENV) INPUT=$(2) OUTPUT=$$@ $$(OPENROAD) -exit -no_init -threads $(call threads,$(1)) $(3) \
 	  2>&1 | tee $(PARTITION)/logs/$$(basename $$(notdir $$@)).log; test $$$${PIPESTATUS[0]} -eq 0
 endef
 
@@ -105,7 +128,7 @@ $(eval $(call content_stamp,$(PARTITION)/eco.odb,$(PARTITION)/route.odb flow/par
 $(PARTITION)/eco.odb: $(PARTITION)/eco.odb.inputs
 	signoff run signoff/kwle_partition.toml --only parasitics -D odb=$(PARTITION)/route.odb --out $(ECO_PARASITICS)
 	$(STAGE_ENV) INPUT=$(PARTITION)/route.odb OUTPUT=$@ SPEF_SLOW=$(ECO_PARASITICS)/parasitics/SS.spef \
-	  SPEF_FAST=$(ECO_PARASITICS)/parasitics/FF.spef $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/partition/eco.tcl \
+	  SPEF_FAST=$(ECO_PARASITICS)/parasitics/FF.spef $(OPENROAD) -exit -no_init -threads $(call threads,$@) flow/partition/eco.tcl \
 	  2>&1 | tee $(PARTITION)/logs/eco.log; test $${PIPESTATUS[0]} -eq 0
 $(eval $(call partition_stage,$(PARTITION)/final.odb,$(PARTITION)/eco.odb,flow/partition/final.tcl,$(COMMON_TCL)))
 
@@ -157,11 +180,11 @@ $(PARTITION_VIEWS)/kwle_partition.lef: $(PARTITION_VIEWS)/kwle_partition.lef.inp
 	mkdir -p $(PARTITION_VIEWS)
 	for corner in $(VIEW_CORNERS); do \
 	  KIT=$(KIT) INPUT=$(PARTITION)/final.odb OUTPUT=$(PARTITION_VIEWS) CORNER=$$corner \
-	    $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/partition/views.tcl \
+	    $(OPENROAD) -exit -no_init -threads $(THREADS.views) flow/partition/views.tcl \
 	    > $(PARTITION_VIEWS)/views_$$corner.log 2>&1 & \
 	done; \
 	KIT=$(KIT) INPUT=$(PARTITION)/final.odb OUTPUT=$(PARTITION_VIEWS) \
-	  $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/partition/views.tcl > $(PARTITION_VIEWS)/views.log 2>&1; \
+	  $(OPENROAD) -exit -no_init -threads $(THREADS.views) flow/partition/views.tcl > $(PARTITION_VIEWS)/views.log 2>&1; \
 	status=$$?; wait; \
 	for corner in $(VIEW_CORNERS); do grep -q "views: $$corner model" $(PARTITION_VIEWS)/views_$$corner.log || status=1; done; \
 	test $$status -eq 0 && test -s $(PARTITION_VIEWS)/kwle_partition_SS.lib && test -s $(PARTITION_VIEWS)/kwle_partition_FF.lib

@@ -14,7 +14,7 @@ $(PARTITION_ABSTRACT)/kwle_partition.lef: $(PARTITION_PLACED) flow/top/abstract.
 	mkdir -p $(PARTITION_ABSTRACT)
 	for corner in $(ABSTRACT_CORNERS); do \
 	  KIT=$(KIT) INPUT=$< OUTPUT=$(PARTITION_ABSTRACT) CORNER=$$corner \
-	    $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/top/abstract.tcl \
+	    $(OPENROAD) -exit -no_init -threads $(THREADS.views) flow/top/abstract.tcl \
 	    > $(PARTITION_ABSTRACT)/abstract_$$corner.log 2>&1 || exit 1; \
 	done
 
@@ -40,10 +40,25 @@ $(TOP_NETLIST): $(TOP_RTL) designs/kwle.json flow/top/config.mk flow/top/canonic
 	KIT=$(KIT) NETLIST=$@ PARTITION_ABSTRACT=$(PARTITION_ABSTRACT) \
 	  $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/top/cell_count.tcl | tee $(TOP)/cell_count.txt
 
+# top thread counts, fixed as for the partition (Makefile, thread counts)
+THREADS.$(TOP)/floorplan.odb := 4
+THREADS.$(TOP)/macros.odb := 4
+THREADS.$(TOP)/pins.odb := 4
+THREADS.$(TOP)/taps.odb := 4
+THREADS.$(TOP)/pdn.odb := 4
+THREADS.$(TOP)/scan.odb := 4
+THREADS.$(TOP)/place.odb := 4
+THREADS.$(TOP)/stitch.odb := 4
+THREADS.$(TOP)/cts.odb := 8
+THREADS.$(TOP)/groute.odb := 8
+THREADS.$(TOP)/route.odb := 12
+THREADS.$(TOP)/final.odb := 12
+THREADS.top_eco := 12
+
 # top floorplan to placement
 TOP_STAGE_ENV := KIT=$(KIT) DONT_USE="$(DONT_USE)" NETLIST=$(TOP_NETLIST) REPORTS=$(TOP)/reports \
   PARTITION_ABSTRACT=$(PARTITION_ABSTRACT)
-OPENROAD_TOP_STAGE = $(TOP_STAGE_ENV) INPUT=$< OUTPUT=$@ $(OPENROAD) -exit -no_init -threads $(NUM_CORES) $(word 2,$^) \
+OPENROAD_TOP_STAGE = $(TOP_STAGE_ENV) INPUT=$< OUTPUT=$@ $(OPENROAD) -exit -no_init -threads $(call threads,$@) $(word 2,$^) \
   2>&1 | tee $(TOP)/logs/$(basename $(notdir $@)).log; test $${PIPESTATUS[0]} -eq 0
 
 floorplan-top: $(TOP)/pdn.odb
@@ -76,7 +91,7 @@ $(TOP)/place.odb: $(TOP)/scan.odb flow/top/place.tcl flow/common/libraries.tcl $
 # timing the tree and the repairs are balanced to. The two abstracts share one floorplan, so their LEFs
 # are the same.
 OPENROAD_TOP_ROUTED_STAGE = $(TOP_STAGE_ENV) PARTITION_ABSTRACT=$(PARTITION_VIEWS) INPUT=$< OUTPUT=$@ \
-  $(OPENROAD) -exit -no_init -threads $(NUM_CORES) $(word 2,$^) \
+  $(OPENROAD) -exit -no_init -threads $(call threads,$@) $(word 2,$^) \
   2>&1 | tee $(TOP)/logs/$(basename $(notdir $@)).log; test $${PIPESTATUS[0]} -eq 0
 
 cts-top: $(TOP)/cts.odb
@@ -113,7 +128,7 @@ $(TOP)/$(2).odb: $(TOP)/$(1).odb flow/top/eco.tcl flow/top/eco_edits.tcl flow/co
 	signoff run signoff/kwle.toml --only parasitics -D odb=$(TOP)/$(1).odb --out $(TOP)/$(2)-parasitics
 	$(TOP_STAGE_ENV) PARTITION_ABSTRACT=$(PARTITION_VIEWS) INPUT=$$< OUTPUT=$$@ \
 	  SPEF_SLOW=$(TOP)/$(2)-parasitics/parasitics/SS.spef SPEF_FAST=$(TOP)/$(2)-parasitics/parasitics/FF.spef \
-	  ECO_EDITS='$(3)' $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/top/eco.tcl \
+	  ECO_EDITS='$(3)' $(OPENROAD) -exit -no_init -threads $(THREADS.top_eco) flow/top/eco.tcl \
 	  2>&1 | tee $(TOP)/logs/$(2).log; test $$$${PIPESTATUS[0]} -eq 0
 endef
 $(eval $(call top_eco_round,route,eco,))
