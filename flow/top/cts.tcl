@@ -315,6 +315,75 @@ estimate_parasitics -placement
 report_clock_balance $reports/cts_balance_delay.rpt
 set_max_fanout 24 [current_design]
 repair_design
+
+# link balance
+# The latency step levels the top's flops with the partitions' latest clock pin (the view's insertion
+# delay), but the link receivers behind the partitions' input pins are clocked near the partitions' clock
+# root, about 200 ps earlier: on route 12 the paths from top flops into the partitions missed setup by
+# 19.6 ps on the extraction while the paths out of the partitions into top flops had over 250 ps left.
+# So the shared delay of the top's flops moves by whole delay buffers until the worst setup slack into the
+# partitions and the worst out of them are level. Paths between top flops keep their skew, and the port
+# budgets move with their reference.
+source flow/top/eco_edits.tcl
+
+# Worst slow-corner setup slack (ps) over STA pins, with unconstrained pins left out.
+proc worst_pin_slack {pins} {
+  set worst 1e30
+  foreach pin $pins {
+    set slack [get_property $pin slack_max]
+    if {$slack < 1e6} {
+      set worst [expr {min($worst, $slack)}]
+    }
+  }
+  if {$worst >= 1e6} {
+    error "link balance: no constrained path through the partitions' pins"
+  }
+  return $worst
+}
+
+proc register_delays {} {
+  global block
+  set delays {}
+  set count 0
+  while {[$block findInst core_clk_registers_delay_${count}_buffer] ne "NULL"} {
+    lappend delays core_clk_registers_delay_${count}_buffer
+    incr count
+  }
+  return $delays
+}
+
+set partitions [get_cells u_partition_*]
+set link_inputs [get_pins -of_objects $partitions -filter "direction == input"]
+set link_outputs [get_pins -of_objects $partitions -filter "direction == output"]
+set into [worst_pin_slack $link_inputs]
+set out_of [worst_pin_slack $link_outputs]
+set delays [register_delays]
+if {![llength $delays]} {
+  error "link balance: the top's flops have no shared delay buffer"
+}
+set last [lindex $delays end]
+set step [expr {[get_property [get_pins $last/Y] arrival_max_rise] - [get_property [get_pins $last/A] arrival_max_rise]}]
+set moves [expr {round(($out_of - $into) / (2.0 * $step))}]
+set moves [expr {max(-[llength $delays], min($moves, [llength $delays]))}]
+puts [format "link balance: setup into the partitions %.1f ps, out of them %.1f ps, %d shared delay buffers of %.1f ps,\
+  move %d" $into $out_of [llength $delays] $step $moves]
+for {set move 0} {$move < abs($moves)} {incr move} {
+  if {$moves > 0} {
+    apply_eco_edits [list [list remove [lindex [register_delays] end]]]
+  } else {
+    add_delay core_clk_registers
+  }
+}
+if {$moves != 0} {
+  detailed_placement
+  read_sdc constraints/kwle.sdc
+  unset_case_analysis [get_ports scan_en]
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  puts [format "link balance: after the move, setup into the partitions %.1f ps, out of them %.1f ps" \
+    [worst_pin_slack $link_inputs] [worst_pin_slack $link_outputs]]
+  report_clock_balance $reports/cts_balance_link.rpt
+}
 repair_timing -setup -sequence unbuffer,sizeup,swap,buffer,vt_swap
 
 # The kit's HB cells give the most delay for their area, so the hold repair alone may use them.

@@ -86,6 +86,40 @@ proc report_eco {reports stage} {
 }
 report_eco $reports before
 
+# A round whose extraction already meets setup and hold at both corners, with no pin over its slew,
+# capacitance or fanout limit, no clock pin over the 55 ps at which the tree's drivers are strengthened
+# below, and no edit or obstruction to route around, has nothing to repair. It writes the database as it
+# came, without the detailed route, which walks the whole die even for a few nets (36 of the fourth
+# round's 52 minutes on route 12). So make can run every round that a route may need.
+proc worst_clock_sink_slew {} {
+  set worst 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    foreach load [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$load isInputSignal] && ![string match {BUF*} [[[$load getInst] getMaster] getName]]} {
+        set pin [get_pins -quiet "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+        if {[llength $pin]} {
+          set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+      }
+    }
+  }
+  return $worst
+}
+set round_edits [expr {[info exists ::env(ECO_EDITS)] && [string trim $::env(ECO_EDITS)] ne ""}]
+set met [list setup [sta::worst_slack -max] hold [sta::worst_slack -min] \
+  slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
+  fanout [sta::max_fanout_violation_count] clock_pin_slew [worst_clock_sink_slew] \
+  edits $round_edits obstructions [llength $strip_nets]]
+puts "eco: before the repairs, [dict map {key value} $met {format %.1f $value}]"
+if {[dict get $met setup] >= 0.0 && [dict get $met hold] >= 0.0 && [dict get $met slew] == 0 \
+    && [dict get $met capacitance] == 0 && [dict get $met fanout] == 0 && [dict get $met clock_pin_slew] <= 55.0 \
+    && !$round_edits && ![llength $strip_nets]} {
+  puts "eco: nothing to repair, the database is written as it came"
+  write_db $::env(OUTPUT)
+  exit
+}
+
 # routing layers, as at global route
 set_routing_layers -signal M2-M8 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25

@@ -102,7 +102,7 @@ gds-top: $(TOP)/final.gds
 $(TOP)/stitch.odb: $(TOP)/place.odb flow/top/stitch.tcl $(TOP_SDC)
 	$(OPENROAD_TOP_STAGE)
 
-$(TOP)/cts.odb: $(TOP)/stitch.odb flow/top/cts.tcl flow/top/clock_report.tcl flow/common/libraries.tcl $(TOP_SDC) \
+$(TOP)/cts.odb: $(TOP)/stitch.odb flow/top/cts.tcl flow/top/clock_report.tcl flow/top/eco_edits.tcl flow/common/libraries.tcl $(TOP_SDC) \
   $(PARTITION_VIEWS)/kwle_partition.lef
 	$(OPENROAD_TOP_ROUTED_STAGE)
 
@@ -135,28 +135,12 @@ $(eval $(call top_eco_round,route,eco,))
 $(eval $(call top_eco_round,eco,eco2,))
 $(eval $(call top_eco_round,eco2,eco3,))
 
-# The fourth round edits the tree and one hold buffer ahead of its repairs, from the extraction of
-# route 12's third round, where 9 endpoints missed setup by up to 14.3 ps and the repairs could not
-# move them (their estimates read 13 to 17 ps lighter than the extraction):
-# - two of the 19 delay buffers shared by all top core_clk flops leave the chain (-52 ps at SS). The
-#   tree stage balances the top flops against the partition view's latest clock pin, 449.8 ps in, but
-#   the link receivers behind the partitions' pins are clocked about 200 ps earlier (flat timing), and
-#   the link paths into the partitions, timed by views that now take the top's data slew, read -19.6 ps.
-#   Paths between top flops keep their skew; the partitions' outputs reach top flops with over 250 ps
-#   of setup left and gain hold.
-# - north_1 loses one of its two delay buffers (-26 ps): the clock net's repeater wire27451, inserted
-#   after the tree stage balanced the branches, made north_1 late, and u_distributor/working_count
-#   (north_1) reached u_grouping/best_cost (north_2, north_3, north_4) at -14.3 to -0.2 ps. The
-#   paths from north_2 into north_1 had +41.7 ps, of which 26 ps go.
-# - clkbuf_leaf_13_core_clk_north_2 (20 sinks, BUFx8) becomes a BUFx4 (+15 ps at its sinks, 47 ps
-#   worst sink slew at SS): it clocks u_collector/payload[26], which u_collector/read_pointer reaches
-#   from the center channel at -10.2 ps, and its sinks' own paths out had over 600 ps.
-# - hold31426, an HB4 cell that the third round's hold repair put on xbw_wr_valid's fanout of six
-#   skid-buffer flops, becomes an HB3: setup at skid_data[0] from -10.7 ps to +10.3 ps, hold at the
-#   fast corner 12.3 ps less (42.0 ps at sign-off).
-TOP_ECO4_EDITS := {remove core_clk_registers_delay_18_buffer} {remove core_clk_registers_delay_17_buffer} \
-  {remove core_clk_north_1_delay_1_buffer} {resize clkbuf_leaf_13_core_clk_north_2 BUFx4_ASAP7_75t_L} \
-  {resize u_through_bus/u_write_west/hold31426 HB3xp67_ASAP7_75t_R}
+# A fourth round may edit the tree and the hold buffers ahead of its repairs (flow/top/eco_edits.tcl),
+# where the extraction shows a skew that the repairs cannot absorb. The edits name instances of the
+# route that make builds, which repeats at the fixed thread counts, and each needs its reason here. The
+# edits of route 12, made by an earlier flow, are in runs/top-eco-12-round4.rst; the tree stage's link
+# balance now does the first of them. A round with nothing to repair writes its database as it came.
+TOP_ECO4_EDITS :=
 $(eval $(call top_eco_round,eco3,eco4,$(TOP_ECO4_EDITS)))
 
 $(TOP)/final.odb: $(TOP)/eco4.odb flow/top/final.tcl flow/top/clock_report.tcl flow/top/partition_master.tcl $(TOP_SDC) \
