@@ -2,6 +2,9 @@
 # Both levels are rebuilt to GDS, each is judged by the signoff command, and the project's own checks
 # run after them. A failing check does not stop the others: the list of failures is printed at the end.
 SIGNOFF_OUT := build/signoff
+# cores of each signoff run (the command's own default when empty)
+SIGNOFF_CORES ?=
+SIGNOFF_JOBS = $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES))
 
 .PHONY: signoff signoff-partition signoff-top own-checks check-utilization check-vt-partition check-vt-top \
   check-scan-partition check-scan-top check-xcheck check-flat-timing
@@ -16,10 +19,10 @@ signoff: signoff-partition signoff-top
 	echo "own checks: every check passed"
 
 signoff-partition: $(PARTITION)/final.gds
-	signoff run signoff/kwle_partition.toml --out $(SIGNOFF_OUT)/kwle_partition
+	signoff run signoff/kwle_partition.toml $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/kwle_partition
 
 signoff-top: $(TOP)/final.gds $(PARTITION_VIEWS)/kwle_partition.lef signoff-partition
-	signoff run signoff/kwle.toml --out $(SIGNOFF_OUT)/kwle
+	signoff run signoff/kwle.toml $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/kwle
 
 # utilization and threshold flavours
 check-utilization: $(PARTITION)/final.odb
