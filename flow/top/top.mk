@@ -9,14 +9,25 @@ ABSTRACT_CORNERS := SS TT FF
 
 abstract-partition: $(PARTITION_ABSTRACT)/kwle_partition.lef
 
-$(PARTITION_ABSTRACT)/kwle_partition.lef: $(PARTITION_PLACED) flow/top/abstract.tcl flow/common/lefs.tcl $(PARTITION_SDC) \
-  flow/common/power_pin_segments.tcl
+# Every top stage, as every partition stage, is redone when the content of its inputs changes
+# (content_stamp in the Makefile).
+$(eval $(call content_stamp,$(PARTITION_ABSTRACT)/kwle_partition.lef,$(PARTITION_PLACED) flow/top/abstract.tcl \
+  flow/common/lefs.tcl $(PARTITION_SDC) flow/common/power_pin_segments.tcl))
+$(PARTITION_ABSTRACT)/kwle_partition.lef: $(PARTITION_ABSTRACT)/kwle_partition.lef.inputs
 	mkdir -p $(PARTITION_ABSTRACT)
 	for corner in $(ABSTRACT_CORNERS); do \
-	  KIT=$(KIT) INPUT=$< OUTPUT=$(PARTITION_ABSTRACT) CORNER=$$corner \
+	  KIT=$(KIT) INPUT=$(PARTITION_PLACED) OUTPUT=$(PARTITION_ABSTRACT) CORNER=$$corner \
 	    $(OPENROAD) -exit -no_init -threads $(THREADS.views) flow/top/abstract.tcl \
 	    > $(PARTITION_ABSTRACT)/abstract_$$corner.log 2>&1 || exit 1; \
 	done
+
+# The timing models come with the LEF from the same rule, and count among a stage's inputs with it.
+PARTITION_ABSTRACT_FILES := $(PARTITION_ABSTRACT)/kwle_partition.lef $(PARTITION_ABSTRACT)/kwle_partition_SS.lib \
+  $(PARTITION_ABSTRACT)/kwle_partition_FF.lib
+$(wordlist 2,3,$(PARTITION_ABSTRACT_FILES)): $(PARTITION_ABSTRACT)/kwle_partition.lef ;
+PARTITION_VIEW_FILES := $(PARTITION_VIEWS)/kwle_partition.lef $(PARTITION_VIEWS)/kwle_partition_SS.lib \
+  $(PARTITION_VIEWS)/kwle_partition_FF.lib
+$(wordlist 2,3,$(PARTITION_VIEW_FILES)): $(PARTITION_VIEWS)/kwle_partition.lef ;
 
 # top synthesis
 # The partition is a black box read through its abstract, with the partition's libraries and cell restrictions.
@@ -33,8 +44,10 @@ synth-top: $(TOP_NETLIST)
 
 TOP_RTL := $(shell $(PYTHON) -c "import json; print(*json.load(open('designs/kwle.json'))['files'])")
 
-$(TOP_NETLIST): $(TOP_RTL) designs/kwle.json flow/top/config.mk flow/top/canonicalize.tcl $(TOP_SDC) $(KIT)/config.mk \
-  $(PARTITION_ABSTRACT)/kwle_partition.lef
+# The stamp stands outside the results folder, which clean_synth empties.
+$(eval $(call content_stamp,$(TOP_ORFS)/netlist,$(TOP_RTL) designs/kwle.json flow/top/config.mk flow/top/canonicalize.tcl \
+  $(TOP_SDC) $(KIT)/config.mk $(PARTITION_ABSTRACT_FILES)))
+$(TOP_NETLIST): $(TOP_ORFS)/netlist.inputs
 	$(ORFS_TOP) clean_synth
 	$(ORFS_TOP) synth
 	KIT=$(KIT) NETLIST=$@ PARTITION_ABSTRACT=$(PARTITION_ABSTRACT) \
@@ -58,60 +71,43 @@ THREADS.top_eco := 12
 # top floorplan to placement
 TOP_STAGE_ENV := KIT=$(KIT) DONT_USE="$(DONT_USE)" NETLIST=$(TOP_NETLIST) REPORTS=$(TOP)/reports \
   PARTITION_ABSTRACT=$(PARTITION_ABSTRACT)
-OPENROAD_TOP_STAGE = $(TOP_STAGE_ENV) INPUT=$< OUTPUT=$@ $(OPENROAD) -exit -no_init -threads $(call threads,$@) $(word 2,$^) \
-  2>&1 | tee $(TOP)/logs/$(basename $(notdir $@)).log; test $${PIPESTATUS[0]} -eq 0
+
+# $(call top_stage,result,input,script,other inputs,abstract)
+# From the clock tree on, the top reads the routed partition's views (abstract $(PARTITION_VIEWS)), whose
+# insertion delay and port timing the tree and the repairs are balanced to. The two abstracts share one
+# floorplan, so their LEFs are the same.
+define top_stage
+$(eval $(call content_stamp,$(1),$(2) $(3) $(4)))
+$(1): $(1).inputs
+	@mkdir -p $(TOP)/logs
+	$$(TOP_STAGE_ENV) $(if $(5),PARTITION_ABSTRACT=$(5)) INPUT=$(2) OUTPUT=$$@ \
+	  $$(OPENROAD) -exit -no_init -threads $(call threads,$(1)) $(3) \
+	  2>&1 | tee $(TOP)/logs/$$(basename $$(notdir $$@)).log; test $$$${PIPESTATUS[0]} -eq 0
+endef
 
 floorplan-top: $(TOP)/pdn.odb
 place-top: $(TOP)/place.odb
 
-$(TOP)/floorplan.odb: $(TOP_NETLIST) flow/top/floorplan.tcl flow/common/lefs.tcl
-	mkdir -p $(TOP)/logs
-	$(OPENROAD_TOP_STAGE)
-
-$(TOP)/macros.odb: $(TOP)/floorplan.odb flow/top/macros.tcl
-	$(OPENROAD_TOP_STAGE)
-
-$(TOP)/pins.odb: $(TOP)/macros.odb flow/top/pins.tcl
-	$(OPENROAD_TOP_STAGE)
-
-$(TOP)/taps.odb: $(TOP)/pins.odb flow/partition/taps.tcl
-	$(OPENROAD_TOP_STAGE)
-
-$(TOP)/pdn.odb: $(TOP)/taps.odb flow/top/pdn.tcl
-	$(OPENROAD_TOP_STAGE)
-
-$(TOP)/scan.odb: $(TOP)/pdn.odb flow/partition/scan.tcl
-	$(OPENROAD_TOP_STAGE)
-
-$(TOP)/place.odb: $(TOP)/scan.odb flow/top/place.tcl flow/common/libraries.tcl $(TOP_SDC)
-	$(OPENROAD_TOP_STAGE)
+$(eval $(call top_stage,$(TOP)/floorplan.odb,$(TOP_NETLIST),flow/top/floorplan.tcl,flow/common/lefs.tcl))
+$(eval $(call top_stage,$(TOP)/macros.odb,$(TOP)/floorplan.odb,flow/top/macros.tcl))
+$(eval $(call top_stage,$(TOP)/pins.odb,$(TOP)/macros.odb,flow/top/pins.tcl))
+$(eval $(call top_stage,$(TOP)/taps.odb,$(TOP)/pins.odb,flow/partition/taps.tcl))
+$(eval $(call top_stage,$(TOP)/pdn.odb,$(TOP)/taps.odb,flow/top/pdn.tcl))
+$(eval $(call top_stage,$(TOP)/scan.odb,$(TOP)/pdn.odb,flow/partition/scan.tcl))
+$(eval $(call top_stage,$(TOP)/place.odb,$(TOP)/scan.odb,flow/top/place.tcl,flow/common/libraries.tcl $(TOP_SDC)))
 
 # top scan chains to GDS
-# From the clock tree on, the top reads the routed partition's views, whose insertion delay and port
-# timing the tree and the repairs are balanced to. The two abstracts share one floorplan, so their LEFs
-# are the same.
-OPENROAD_TOP_ROUTED_STAGE = $(TOP_STAGE_ENV) PARTITION_ABSTRACT=$(PARTITION_VIEWS) INPUT=$< OUTPUT=$@ \
-  $(OPENROAD) -exit -no_init -threads $(call threads,$@) $(word 2,$^) \
-  2>&1 | tee $(TOP)/logs/$(basename $(notdir $@)).log; test $${PIPESTATUS[0]} -eq 0
-
 cts-top: $(TOP)/cts.odb
 route-top: $(TOP)/route.odb
 eco-top: $(TOP)/eco.odb
 gds-top: $(TOP)/final.gds
 
-$(TOP)/stitch.odb: $(TOP)/place.odb flow/top/stitch.tcl $(TOP_SDC)
-	$(OPENROAD_TOP_STAGE)
-
-$(TOP)/cts.odb: $(TOP)/stitch.odb flow/top/cts.tcl flow/top/clock_report.tcl flow/top/eco_edits.tcl flow/common/libraries.tcl $(TOP_SDC) \
-  $(PARTITION_VIEWS)/kwle_partition.lef
-	$(OPENROAD_TOP_ROUTED_STAGE)
-
-$(TOP)/groute.odb: $(TOP)/cts.odb flow/top/groute.tcl flow/top/clock_report.tcl flow/common/clock_leaves.tcl $(TOP_SDC) \
-  $(PARTITION_VIEWS)/kwle_partition.lef
-	$(OPENROAD_TOP_ROUTED_STAGE)
-
-$(TOP)/route.odb: $(TOP)/groute.odb flow/top/route.tcl
-	$(OPENROAD_TOP_STAGE)
+$(eval $(call top_stage,$(TOP)/stitch.odb,$(TOP)/place.odb,flow/top/stitch.tcl,$(TOP_SDC)))
+$(eval $(call top_stage,$(TOP)/cts.odb,$(TOP)/stitch.odb,flow/top/cts.tcl,flow/top/clock_report.tcl flow/top/eco_edits.tcl \
+  flow/common/libraries.tcl $(TOP_SDC) $(PARTITION_VIEW_FILES),$(PARTITION_VIEWS)))
+$(eval $(call top_stage,$(TOP)/groute.odb,$(TOP)/cts.odb,flow/top/groute.tcl,flow/top/clock_report.tcl \
+  flow/common/clock_leaves.tcl $(TOP_SDC) $(PARTITION_VIEW_FILES),$(PARTITION_VIEWS)))
+$(eval $(call top_stage,$(TOP)/route.odb,$(TOP)/groute.odb,flow/top/route.tcl))
 
 # repair on the sign-off extraction of the routed database
 # The global route's estimates of the long channel nets read far lighter than the extraction, so the
@@ -121,12 +117,19 @@ $(TOP)/route.odb: $(TOP)/groute.odb flow/top/route.tcl
 # estimated, so a later round repairs what the extraction then shows: on route 12 the first round's
 # setup repair, estimated at 0.0 ps, read -69.1 ps once extracted, and the second round's -1.9 ps read
 # -15.2 ps, with four data slews over the limit on nets that it had routed again.
+# The round's edits are written to a file of their own, rewritten only when they change, so that they
+# count among its inputs.
 define top_eco_round
-$(TOP)/$(2).odb: $(TOP)/$(1).odb flow/top/eco.tcl flow/top/eco_edits.tcl flow/common/libraries.tcl \
-  flow/common/clock_drivers.tcl $(TOP_SDC) flow/top/partition_master.tcl flow/top/clock_split.tcl \
-  $(PARTITION_VIEWS)/kwle_partition.lef
+$(TOP)/$(2).edits: FORCE
+	@mkdir -p $(TOP)
+	@echo '$(3)' > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+$(eval $(call content_stamp,$(TOP)/$(2).odb,$(TOP)/$(1).odb $(TOP)/$(2).edits flow/top/eco.tcl flow/top/eco_edits.tcl \
+  flow/common/libraries.tcl flow/common/clock_drivers.tcl $(TOP_SDC) flow/top/partition_master.tcl \
+  flow/top/clock_split.tcl $(PARTITION_VIEW_FILES)))
+$(TOP)/$(2).odb: $(TOP)/$(2).odb.inputs
 	signoff run signoff/kwle.toml --only parasitics -D odb=$(TOP)/$(1).odb --out $(TOP)/$(2)-parasitics
-	$(TOP_STAGE_ENV) PARTITION_ABSTRACT=$(PARTITION_VIEWS) INPUT=$$< OUTPUT=$$@ \
+	$(TOP_STAGE_ENV) PARTITION_ABSTRACT=$(PARTITION_VIEWS) INPUT=$(TOP)/$(1).odb OUTPUT=$$@ \
 	  SPEF_SLOW=$(TOP)/$(2)-parasitics/parasitics/SS.spef SPEF_FAST=$(TOP)/$(2)-parasitics/parasitics/FF.spef \
 	  ECO_EDITS='$(3)' $(OPENROAD) -exit -no_init -threads $(THREADS.top_eco) flow/top/eco.tcl \
 	  2>&1 | tee $(TOP)/logs/$(2).log; test $$$${PIPESTATUS[0]} -eq 0
@@ -143,9 +146,8 @@ $(eval $(call top_eco_round,eco2,eco3,))
 TOP_ECO4_EDITS :=
 $(eval $(call top_eco_round,eco3,eco4,$(TOP_ECO4_EDITS)))
 
-$(TOP)/final.odb: $(TOP)/eco4.odb flow/top/final.tcl flow/top/clock_report.tcl flow/top/partition_master.tcl $(TOP_SDC) \
-  $(PARTITION_VIEWS)/kwle_partition.lef
-	$(OPENROAD_TOP_ROUTED_STAGE)
+$(eval $(call top_stage,$(TOP)/final.odb,$(TOP)/eco4.odb,flow/top/final.tcl,flow/top/clock_report.tcl \
+  flow/top/partition_master.tcl $(TOP_SDC) $(PARTITION_VIEW_FILES),$(PARTITION_VIEWS)))
 
 # top GDS
 # KLayout reads the DEF with the LEFs named in its technology file, relative to the DEF's folder, so a copy of the
