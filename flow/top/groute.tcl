@@ -82,6 +82,15 @@ foreach inst [$block getInsts] {
 # global route
 global_route -congestion_report_file $reports/groute_congestion.rpt -verbose
 estimate_parasitics -global_routing
+# The port delays refer to a register clock pin at the mean arrival, which the SDC picks when it is read.
+# Read above, with no wire parasitics yet, it picks a pin far from the sign-off run's mean (a 52 ps
+# early reference on xb_clk at the fast corner in the repair stage of route 12, and 747 hold misses at
+# the through-bus inputs that the sign-off timing did not have), so it is read again on the global
+# route's parasitics, before any repair.
+read_sdc constraints/kwle.sdc
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+set_max_fanout 24 [current_design]
 report_clock_slack $reports/groute_clocks_before_repair.rpt
 puts [string trim [read [open $reports/groute_clocks_before_repair.rpt]]]
 
