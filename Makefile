@@ -14,11 +14,13 @@ NUM_CORES ?= 4
 .PHONY: FORCE
 FORCE:
 
+# Two makes side by side (one level's flow while the other's runs) may check one stamp at once, so
+# each writes its own temporary file and the stamp is replaced in one rename.
 define content_stamp
 $(1).inputs: $(2) FORCE
 	@mkdir -p $$(dir $$@)
-	@sha256sum $$(filter-out FORCE,$$^) | cut -c1-64 > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@set -o pipefail; new=$$@.new.$$$$$$$$; sha256sum $$(filter-out FORCE,$$^) | cut -c1-64 > $$$$new && \
+	  if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
 # reduced kit

@@ -122,8 +122,8 @@ $(eval $(call top_stage,$(TOP)/route.odb,$(TOP)/groute.odb,flow/top/route.tcl))
 define top_eco_round
 $(TOP)/$(2).edits: FORCE
 	@mkdir -p $(TOP)
-	@echo '$(3)' > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.new.$$$$$$$$; echo '$(3)' > $$$$new && \
+	  if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 $(eval $(call content_stamp,$(TOP)/$(2).odb,$(TOP)/$(1).odb $(TOP)/$(2).edits flow/top/eco.tcl flow/top/eco_edits.tcl \
   flow/common/libraries.tcl flow/common/clock_drivers.tcl $(TOP_SDC) flow/top/partition_master.tcl \
   flow/top/clock_split.tcl $(PARTITION_VIEW_FILES)))
