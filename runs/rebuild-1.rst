@@ -1,0 +1,158 @@
+Rebuild 1: both levels from a clean clone
+==========================================
+
+The signed-off databases (partition route 5 repaired, top route 12 after
+four repair rounds) were made by a chain of flow versions. This record
+follows the first rebuild of both levels from a clean clone of the
+repository with an empty ``build/``, by ``make`` alone, toward release 1.0.
+
+Changes ahead of the rebuild
+----------------------------
+
+- Fixed thread counts (commit 867845e). Every stage that makes a database
+  runs at a fixed count, whatever ``NUM_CORES`` says (``THREADS.*`` in the
+  ``Makefile`` and ``flow/top/top.mk``): the partition's stages at the counts
+  of the runs that made route 5 (11 threads, 8 for the global route and the
+  final stage, 10 for the repair), the top's at 4 up to scan stitching, 8 for
+  the tree and the global route, 12 for the detailed route, the repair
+  rounds and the final stage.
+- Link balance in the top's tree stage (commit b4e2980). The latency step
+  levels the top's core_clk flops with the partition view's latest clock
+  pin, but the link receivers behind the partitions' input pins are clocked
+  near the partitions' clock root (``top-eco-12-round4.rst``). After the
+  electrical repair the stage now moves the top flops' shared delay by whole
+  delay buffers until the worst setup slack into the partitions' pins and
+  the worst out of them are level. On route 12's tree database
+  (``build/top/cts.odb``, read with the current partition views in a session
+  that ran only this step) it read -40.1 ps into the partitions and
+  +290.8 ps out of them, with 19 shared delay buffers of 27.0 ps; six left
+  the chain, after which it read +113.3 ps and +150.6 ps. Route 12's
+  fourth-round edits, which named its instances, left ``flow/top/top.mk``.
+- A repair round with nothing to repair writes its database as it came
+  (commit b4e2980): setup and hold met at both corners on the extraction, no
+  slew, capacitance or fanout violation, no clock pin over 55 ps, no edit
+  and no obstruction to route around. Run on route 12's final database with
+  its quick sign-off extraction, the stage read +10.3 ps setup and +15.0 ps
+  hold, the sign-off run's figures, and wrote the database without a
+  detailed route. In the same session the hold at
+  ``u_through_bus/u_write_west/skid_data[0]`` read 29.6 ps at FF, as in the
+  sign-off run's timing facts (the 38 ps difference of the fourth round's
+  record was not seen on this database; its cause stays unknown).
+- Content stamps for every top stage (commit fa22667), as the partition's
+  had: a stage is redone when the content of its inputs changes, and the
+  partition views' timing models and a repair round's edits count among
+  the inputs.
+- The top's global-route stage reads its SDC again on the global route's
+  parasitics (commit 48ff040), so that its port delays refer to a clock pin
+  at the routed tree's mean arrival.
+- ``make signoff`` takes ``SIGNOFF_CORES`` (commit 2617d57).
+
+Procedure
+---------
+
+A clone of the repository in its own folder, with an empty ``build/``, at
+commit 867845e. The make targets ran as separate ``make`` processes so that
+the two levels overlap where the flow allows it:
+
+1. ``make kit synth-partition``, then ``make build/partition/place.odb``;
+2. the partition's remaining stages to its views and GDS, beside the top's
+   stages to scan stitching (which read only the placed partition's
+   abstract);
+3. the top from its clock tree to GDS, beside the partition's full sign-off
+   run and the partition's own checks.
+
+Commits b4e2980, fa22667, 48ff040 and 69ff04e were pulled into the clone
+while the partition ran; none changed an input of a stage that had run.
+
+The first start of step 2 stopped at once: the two makes checked the
+partition's floorplan stamp together, and one renamed the other's temporary
+file (``mv: cannot stat 'build/partition/floorplan.odb.inputs.new'``). Each
+stamp now writes its own temporary file (commit 69ff04e), and the top's
+branch was started again.
+
+Repeatability
+-------------
+
+The rebuilt partition was compared with route 5's databases by their DEF:
+
+- synthesized netlist and floorplan: identical;
+- placement: two cells (``g_bank[0].u_bank/_3596_``,
+  ``g_bank[0].u_bank/s3_value[2]``) mirrored the other way; the scan
+  stitching stage's database is identical again;
+- clock tree stage: two hold buffers mirrored the other way
+  (``g_bank[9].u_bank/hold17407``, ``hold10870``);
+- global route stage: DEF identical, and its log reads the same repair
+  figures line for line;
+- detailed route: DEF identical; the router's violation counts per
+  iteration are the same (29,652, 3,555, 2,425, 38, 9, 9, 0), 52 minutes
+  on 11 threads.
+
+So the mirroring step (``optimize_mirroring``) does not repeat exactly, and
+the later detailed placements put those cells back. The top's netlist,
+floorplan and placement were identical between this rebuild and a second
+clone at commit 48ff040 (4 threads).
+
+The repair stage, final stage and views followed: the final DEF, netlist,
+LEF and Liberty views are identical to route 5 repaired's, and the SPEF and
+the GDS differ only in their date stamps (the GDS compared by KLayout's
+layout diff). The whole partition took 3 hours 19 minutes from the empty
+folder to its views (08:46 to 12:05 UTC), beside the top's first stages.
+
+Partition sign-off
+------------------
+
+``make SIGNOFF_CORES=6 signoff-partition`` in the rebuild (the full run,
+``build/signoff/kwle_partition``, 38 minutes beside the top's tree stage)::
+
+  PASS  slack        36 of 36 items passed, 352 s
+  PASS  routing      7 of 7 items passed, 1018 s
+  PASS  ir           2 of 2 items passed, 1103 s
+  PASS  drc          3 of 3 items passed, 1182 s
+  PASS  rtl          6 of 6 items passed, 2294 s
+  SIGNOFF PASS kwle_partition: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Its figures are route 5 repaired's: setup +2.8 ps (SS), hold +9.1 ps,
+152.47 mW, tile time 2,503 cycles, bin-update latency 4 cycles. The
+rebuild's folder had no locked limits beside the clone, so the full run
+took the lock group as not applicable; with them placed beside it,
+``--only lock`` passed (2 of 2). The partition's own checks passed in the
+rebuild: ``check-utilization``, ``check-vt-partition``,
+``check-scan-partition`` and ``check-kit``.
+
+Top: scan stitching and clock tree (route 13)
+---------------------------------------------
+
+The top's synthesis, floorplan, placement and scan stitching took 20
+minutes on 4 threads (09:16 to 09:36 UTC) beside the partition. The netlist
+is route 12's; the placement is not (36,957 placed instances against
+36,858), since the floorplan reads the partition abstract with the
+obstructions over the outline's height of commit b84cfdc.
+
+The tree stage (8 threads, 12:06 to about 13:20 UTC) with the link
+balance (``build/top/logs/cts.log``)::
+
+  round 19, target 828.6: registers 835.1 partitions_west 828.1 partitions_east 828.3, delay added to:
+  link balance: setup into the partitions -187.0 ps, out of them 399.7 ps, 19 shared delay buffers of 27.0 ps, move 11
+  link balance: after the move, setup into the partitions 100.3 ps, out of them 143.4 ps
+
+The latency step gave the top flops the same 19 shared delay buffers as in
+route 12; the link balance took 11 of them out, so the top flops sit at
+558.3 ps mean (518.0 to 580.4 ps) and the partitions' flops 268 ps later.
+The slacks that it levels are read before the setup repair, on estimated
+wires. The stage then ended at (``reports/cts_clocks.rpt``)::
+
+  clock     setup_wns  setup_tns  failing   hold_wns   hold_tns  failing
+  core_clk      -41.3     -380.7       14       14.3        0.0        0
+  xb_clk        -21.6     -137.7       20        9.6        0.0        0
+  fab_clk      1101.9        0.0        0       15.0        0.0        0
+
+against +1.8 ps and +0.5 ps at route 12's tree stage. The worst core_clk
+path runs between top flops, from ``u_collector/cost_data[10]`` to
+``u_grouping/best_cost[14]``, over two long wires in ``u_grouping``
+(188.7 ps and 98.8 ps at SS) with the capture clock 66 ps ahead of the
+launch; the link balance moves all top flops together and leaves such
+paths as they were, so the new placement is the likely cause, not read
+further. The worst xb_clk path is the ``xbw_rd_ready`` input into the west
+read slice's ``out_data`` registers, through a hold buffer
+(``hold29904``) and three fanout buffers. The global-route stage and the
+repair rounds on the extraction repair these next.

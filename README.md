@@ -12,11 +12,16 @@ decode cluster. It is implemented on ASAP7 at 943 ps (1.06 GHz, SS, 0.63 V,
 
 ![routed top, route 12 after its fourth repair round (flow of commit 8a18bf7)](runs/images/top_routed_12_round4.png)
 
-Both levels are signed off on their current databases, but not yet from a
-clean rebuild, so release 1.0 is not made. The partition: route 5, repaired
-on its extracted routed database, gave SIGNOFF PASS in its full sign-off run
-(`runs/partition-eco-5.rst`, scripts of commit db7a95a) at the outline fixed
-at RTL freeze (224.10 x 160.38 um).
+Both levels are signed off on their current databases, but not yet from one
+clean rebuild of both, so release 1.0 is not made. The partition: route 5,
+repaired on its extracted routed database, gave SIGNOFF PASS in its full
+sign-off run (`runs/partition-eco-5.rst`, scripts of commit db7a95a) at the
+outline fixed at RTL freeze (224.10 x 160.38 um). Rebuilt by `make` from a
+clean clone at fixed thread counts (`runs/rebuild-1.rst`, commit 69ff04e), it
+came out the same: DEF, netlist and views identical, SPEF and GDS identical
+but for their dates, and its full sign-off run in the rebuild gave SIGNOFF
+PASS again (setup +2.8 ps, hold +9.1 ps), with the partition's own checks
+passing.
 
 The top: route 12 after four repair rounds on its extracted routed databases
 (`runs/top-eco-12.rst`, `runs/top-eco-12-rounds.rst`,
@@ -26,9 +31,9 @@ passed): setup +10.3 ps at SS, hold +15.0 ps at FF, routing, DRC, LVS, IR
 (1.181% VDD, 0.803% VSS at 1,372.7 mW), clocks, electrical and the 24
 gate-level runs. The project's own checks pass on the same databases, flat
 timing across the hierarchy included (setup +2.8 ps at SS, hold +8.5 ps at
-FF). `signoff/pending` is empty. What stays open is listed below: above all,
-the signed-off databases were made by a chain of flow versions, and `make`
-from a clean checkout has not been run with the current flow.
+FF). `signoff/pending` is empty. Route 12 was made by a chain of flow
+versions; the rebuild makes the top again with the current flow (route 13),
+and had reached its clock tree stage when this was written.
 
 RTL freeze was declared at commit 63c916c. Since then the RTL has changed only
 in assertion code, so that each module's checks wait for its reset (commit
@@ -88,35 +93,39 @@ runs.
 
 Open:
 
-- A clean rebuild and release 1.0. The databases that signed off were made
-  by a chain of flow versions: the top's floorplan to third repair round by
-  the flow of commit b84cfdc with the partition's earlier views, the fourth
-  round by commit 8a18bf7. With the current flow `make` would place and
-  route the top again (the abstracts' full-height obstructions of commit
-  b84cfdc change its floorplan abstract, and the views of commit 8a18bf7 its
-  timing), and its repair rounds now time the design after each repair, which
-  changes what they do. The fourth round's tree and hold-buffer edits
-  (`TOP_ECO4_EDITS` in `flow/top/top.mk`) name instances of route 12 and were
-  chosen on its extraction; on another route they would stop the stage or be
-  wrong. So `make signoff` on a clean checkout has not been shown to give
-  SIGNOFF PASS, and release 1.0 (`runs/release-1.0.rst`, `signoff run
+- A clean rebuild and release 1.0. The signed-off top, route 12, was made by
+  a chain of flow versions: its floorplan to third repair round by the flow
+  of commit b84cfdc with the partition's earlier views, the fourth round by
+  commit 8a18bf7, with tree and hold-buffer edits that named route 12's
+  instances. The current flow makes a new top: its tree stage levels the
+  link into the partitions by itself (commit b4e2980), and the fourth
+  round's instance edits are gone. Rebuild 1 (`runs/rebuild-1.rst`) has
+  rebuilt the partition exactly and signed it off, and runs the top from its
+  clock tree on; its routing, repair rounds and sign-off are not done, so
+  `make signoff` on a clean checkout has not yet been shown to give SIGNOFF
+  PASS at the top, and release 1.0 (`runs/release-1.0.rst`, `signoff run
   --release` at both levels) was not run.
-- The repair stage's hold view of the xb_clk port paths reads more hold than
-  the sign-off run (79.9 against 42.0 ps at
-  `u_through_bus/u_write_west/skid_data[0]` at FF, with the same reference
-  register); the cause was not found.
+- The mirroring step (`optimize_mirroring`) does not repeat exactly: in the
+  rebuild two cells of the partition's placement and two hold buffers of its
+  tree stage were mirrored the other way. The later detailed placements put
+  them back, so the partition's routed database was the same; a stage that
+  keeps such a difference would not repeat.
+- The fourth repair round's record found the repair stage's hold view of the
+  xb_clk port paths 38 ps above the sign-off run's at
+  `u_through_bus/u_write_west/skid_data[0]` (79.9 against 42.0 ps at FF). On
+  route 12's final database with its own extraction the stage's session
+  reads the sign-off run's figure (29.6 ps); the cause of the earlier
+  difference was not found.
 - The partition's view still reads about 8 ps more setup slack than flat
   timing on the link into `u_partition_3` (+25.3 against +17.0 ps at
   `link_data[13]`); not analysed.
-- The top's global-route stage still reads its SDC before any parasitics,
-  which misplaces the port delays' reference (`runs/top-eco-12.rst`); it was
-  not run again.
 - The repair stages on the extracted routed databases (`make eco-partition`,
   and the top's four rounds up to `build/top/eco4.odb`) are part of the
   chain: each level's final database is made from the repaired one. Their
   incremental detailed routes still walk the whole die in the first
   iteration (23 minutes on 10 threads at 32.5 GB for the partition; 36 of the
-  52 minutes on 12 threads of the top's fourth round).
+  52 minutes on 12 threads of the top's fourth round). A top round with
+  nothing to repair now skips its route.
 
 ## Using the repository
 
@@ -134,13 +143,18 @@ which is the project's sign-off tool.
 | `make views-partition` | the partition's hand-off views |
 | `make handoff` | the hand-off views of both levels in `build/handoff` |
 | `make pin-tables` | the pin tables of both levels in `doc/` |
-| `make signoff` | both levels to GDS, the `signoff` command at both levels and the project's own checks (hours) |
+| `make signoff` | both levels to GDS, the `signoff` command at both levels and the project's own checks (hours; `SIGNOFF_CORES=N` sets each sign-off run's cores) |
 | `make place-top` | partition abstract, top synthesis, floorplan and placement |
 | `make gds-top` | the top through scan stitching, clock tree, routing, fill and GDS |
 | `make eco-top` | the first repair round on the top's extracted routed database; `make build/top/eco4.odb` runs all four rounds, each on the extraction of the one before |
 | `python3 model/make_cases.py` | regenerates the test cases in `tests/cases` |
 
-`build/` holds every result and is not committed.
+`build/` holds every result and is not committed. A stage is redone when the
+content of its inputs changes (a content stamp beside each result), and each
+stage that makes a database runs at a fixed thread count (`THREADS.*` in the
+`Makefile` and `flow/top/top.mk`) whatever `NUM_CORES` says, so that a rebuild
+repeats it. The partition's detailed route and repair need about 32 GB, the
+top's about 18 GB.
 
 ## Layout
 
