@@ -156,3 +156,68 @@ further. The worst xb_clk path is the ``xbw_rd_ready`` input into the west
 read slice's ``out_data`` registers, through a hold buffer
 (``hold29904``) and three fanout buffers. The global-route stage and the
 repair rounds on the extraction repair these next.
+
+Top: global route, and the detailed route stopped
+-------------------------------------------------
+
+The global-route stage (8 threads, 11 minutes) ended far from closure
+(``reports/groute_clocks.rpt``)::
+
+  clock     setup_wns  setup_tns  failing   hold_wns   hold_tns  failing
+  core_clk     -106.5    -8266.3      366       14.0        0.0        0
+  xb_clk          0.4        0.0        0       14.5        0.0        0
+
+against -3.3 ps on 2 endpoints at route 12's global route. The stage's
+setup repair could not move the worst paths, all into
+``u_grouping/best_cost``. The placement stage had already read -62.5 ps
+there with ideal clocks (route 12: +7.8 ps). The grouping controller's
+cells, and the collector's ``cost_data`` registers that feed it, were split
+between the middle plain channel (x about 472 um) and the east one (x about
+705 um): 8 of the 24 ``best_cost`` registers and 6 of the 32 ``cost_data``
+registers stood in the east channel, and the worst path crossed the 235 um
+between them twice (wire stages of 144.2 ps and 102.6 ps at SS at global
+route). Route 12's placement had kept the controller in the middle channel
+and the north strip east of it. The two placements differ because the
+abstract's obstructions changed (commit b84cfdc), which changes the
+routability-driven placer's congestion estimate.
+
+The detailed route had started by itself (make ran on) and was stopped in
+its second iteration: with global-route timing this far off, the repair
+rounds were not expected to close it.
+
+Attempts at the grouping controller's placement, in a scratch clone from
+the rebuild's scan database (not committed):
+
+1. A fence for ``u_grouping`` during global placement, from the middle
+   plain channel to the east one, over the center channel and the north
+   strip (the way the through-bus slices are held): placement +1.7 ps with
+   ideal clocks, tree stage -35.9 ps on 44 endpoints
+   (``u_distributor/ready_view[7]`` into ``u_grouping/cost_count[3]``, with
+   77 ps of clock skew against the path and two long wires). The global
+   router then ran 34 extra iterations in 25 minutes against overflow and
+   was stopped: the fence had packed 1,110 of the controller's 1,378 cells
+   into the 50 x 25 um corner where the middle channel meets the north
+   strip.
+2. The same fence widened to everything west of the east plain channel,
+   so that the controller could spread as in route 12 but not reach the
+   east channel: global placement keeps every other cell out of a fence as
+   well, so the distributor and the collector were pushed east of it, and
+   the placement stage's setup repair started from -690.4 ps on 3,713
+   endpoints (``u_distributor/kinds[164]``). Stopped.
+
+The fence as built for the through-bus slices does not suit a block that
+shares its channels with others. What is left to try at the placement
+stage: a fence only over the middle plain channel's lower part and the
+center channel beside it, with the collector's ``cost_data`` registers in
+it as well; or stronger timing-driven net weights in global placement;
+each judged at global route before any detailed route.
+
+State at the end of this session
+--------------------------------
+
+The rebuild's folder holds the partition complete and signed off, and the
+top through its global route (route 13, -106.5 ps). The top's detailed
+route, repair rounds, final stage, sign-off and the project's top-level
+checks were not run, so rebuild 1 has not shown ``make signoff`` passing
+at both levels. The stages are content-stamped, so a later run in the same
+folder starts again at the first stage whose inputs change.
