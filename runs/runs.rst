@@ -43,6 +43,7 @@ top route 12 repaired, round 2      b84cfdc   routed      -15.2     -60.7     +4
 top route 12 repaired, round 3      202a0cc   sign-off    -14.3     -59.8     +14.6     0         0      5,435
 top route 12 repaired, round 4      e1dfb21   sign-off    +10.3     0         +15.0     0         0      5,462
 partition route 5, rebuild 1        69ff04e   sign-off    +2.8      0         +9.1      0         0      12,077
+top route 13, rebuild 1             69ff04e   global rt.  -106.5    -8,266.3  +14.0     0         n/a    not read
 ==================================  ========  ==========  ========  ========  ========  ========  =====  ==========
 
 Placement runs marked "(older)" were made on the way to commit 3b51a13 with
@@ -98,6 +99,6 @@ Records:
 - top route 12 repaired on its extracted database: ``top-eco-12.rst``
 - top route 12, second and third repair rounds, the abstracts' obstructions over the outline's height: ``top-eco-12-rounds.rst``
 - top route 12, fourth repair round, the partition views at the top's data slew, SIGNOFF PASS: ``top-eco-12-round4.rst``
-- rebuild 1, both levels from a clean clone (the partition identical to route 5 repaired, SIGNOFF PASS; the top in progress): ``rebuild-1.rst``
+- rebuild 1, both levels from a clean clone (the partition identical to route 5 repaired, SIGNOFF PASS; the top's route 13 stopped after its global route): ``rebuild-1.rst``
 
 Pictures are in ``images/`` and short report excerpts in ``excerpts/``.

@@ -32,8 +32,11 @@ passed): setup +10.3 ps at SS, hold +15.0 ps at FF, routing, DRC, LVS, IR
 gate-level runs. The project's own checks pass on the same databases, flat
 timing across the hierarchy included (setup +2.8 ps at SS, hold +8.5 ps at
 FF). `signoff/pending` is empty. Route 12 was made by a chain of flow
-versions; the rebuild makes the top again with the current flow (route 13),
-and had reached its clock tree stage when this was written.
+versions. The rebuild made the top again with the current flow (route 13)
+up to its global route, which read -106.5 ps on 366 endpoints: its new
+placement splits the grouping controller between two plain channels
+(`runs/rebuild-1.rst`). The top's rebuild stopped there, so the top is not
+yet signed off from a clean rebuild.
 
 RTL freeze was declared at commit 63c916c. Since then the RTL has changed only
 in assertion code, so that each module's checks wait for its reset (commit
@@ -99,12 +102,22 @@ Open:
   commit 8a18bf7, with tree and hold-buffer edits that named route 12's
   instances. The current flow makes a new top: its tree stage levels the
   link into the partitions by itself (commit b4e2980), and the fourth
-  round's instance edits are gone. Rebuild 1 (`runs/rebuild-1.rst`) has
-  rebuilt the partition exactly and signed it off, and runs the top from its
-  clock tree on; its routing, repair rounds and sign-off are not done, so
-  `make signoff` on a clean checkout has not yet been shown to give SIGNOFF
-  PASS at the top, and release 1.0 (`runs/release-1.0.rst`, `signoff run
-  --release` at both levels) was not run.
+  round's instance edits are gone. Rebuild 1 (`runs/rebuild-1.rst`) rebuilt
+  the partition exactly and signed it off. Its top, route 13, reached its
+  global route at -106.5 ps (TNS -8,266.3 ps, 366 endpoints, route 12 had
+  -3.3 ps there): the placer, whose congestion estimate changed with the
+  abstract's obstructions of commit b84cfdc, split the grouping controller
+  between the middle and east plain channels, and its best-cost paths cross
+  235 um twice. Two fences for the controller at global placement failed
+  (overflow in one, the other cells pushed out in the other). The detailed
+  route, repair rounds and sign-off of the top were not run, so `make
+  signoff` on a clean checkout has not been shown to give SIGNOFF PASS at
+  the top, and release 1.0 (`runs/release-1.0.rst`, `signoff run --release`
+  at both levels) was not run.
+- The tree stage's link balance (commit b4e2980) is new in route 13 and has
+  not been through a routed run: on route 13 it moved 11 of 19 shared delay
+  buffers out (setup into the partitions -187.0 to +100.3 ps, out of them
+  +399.7 to +143.4 ps, on estimated wires before the setup repair).
 - The mirroring step (`optimize_mirroring`) does not repeat exactly: in the
   rebuild two cells of the partition's placement and two hold buffers of its
   tree stage were mirrored the other way. The later detailed placements put
