@@ -205,11 +205,18 @@ the rebuild's scan database (not committed):
    the placement stage's setup repair started from -690.4 ps on 3,713
    endpoints (``u_distributor/kinds[164]``). Stopped.
 
+3. Global placement with stronger timing-driven weights
+   (``-timing_driven_net_weight_max 5 -timing_driven_nets_percentage 20``):
+   the placed database came out bit for bit the same as route 13's. The
+   placer's timing-driven passes report a worst slack of -1e-09 at each
+   reweighting (``GPL-0106``), so they find no net to weight more; why they
+   read no slack was not analysed. Stopped after placement.
+
 The fence as built for the through-bus slices does not suit a block that
 shares its channels with others. What is left to try at the placement
 stage: a fence only over the middle plain channel's lower part and the
 center channel beside it, with the collector's ``cost_data`` registers in
-it as well; or stronger timing-driven net weights in global placement;
+it as well; finding why the placer's timing-driven passes read no slack;
 each judged at global route before any detailed route.
 
 State at the end of this session

@@ -109,7 +109,9 @@ Open:
   abstract's obstructions of commit b84cfdc, split the grouping controller
   between the middle and east plain channels, and its best-cost paths cross
   235 um twice. Two fences for the controller at global placement failed
-  (overflow in one, the other cells pushed out in the other). The detailed
+  (overflow in one, the other cells pushed out in the other), and stronger
+  timing-driven net weights changed nothing (the placer's timing-driven
+  passes read a worst slack of -1e-09 and weight no net; not analysed). The detailed
   route, repair rounds and sign-off of the top were not run, so `make
   signoff` on a clean checkout has not been shown to give SIGNOFF PASS at
   the top, and release 1.0 (`runs/release-1.0.rst`, `signoff run --release`
