@@ -75,7 +75,9 @@ full sign-off run on 12 jobs, and the run on commit b84cfdc in 22 minutes
 beside the top's final stage and sign-off groups, and the run on commit
 908f79d in 18 minutes alone. The run on commit c58ee0b passed in 16 minutes
 beside ``make handoff`` on 4 threads, and the run on commit a346cc7 in 14
-minutes alone. The rows marked "routed"
+minutes alone. The run on commit fa22667 passed in 20 minutes beside the
+rebuild's partition placement and top synthesis, and the run on commit
+7f23714 in 15 minutes alone. The rows marked "routed"
 are the sign-off command's timing, electrical and clock groups alone
 (``--only timing,electrical,clocks``, with ``routing`` for round 2) on the
 final database, not a full sign-off run. The hold of top route 12 repaired is in shift mode; in function
