@@ -80,7 +80,13 @@ foreach position {west middle east} {
 
 # global placement
 # The top's cells fill a small share of the channels, so the density target only keeps clusters loose.
-global_placement -timing_driven -routability_driven -density 0.6
+# The placement is timing-driven but not routability-driven. The routability pass inflates cells where its
+# congestion estimate, which reads the partition abstract's obstructions, runs high, and with the abstract
+# of commit b84cfdc it spread the grouping controller's compare logic over the middle and east plain channels
+# (route 13: -62.5 ps placed, -106.5 ps at global route, 21 extra router iterations). Without it the
+# controller and the collector's cost registers stay in the middle channel and the north strip beside it,
+# and the global route of the same netlist ended with no overflow after 4 extra iterations (rebuild 1).
+global_placement -timing_driven -density 0.6
 estimate_parasitics -placement
 
 # The regions have placed the slices and are taken out again: the legalizer keeps every other cell out of
