@@ -5,6 +5,9 @@ SIGNOFF_OUT := build/signoff
 # cores of each signoff run (the command's own default when empty)
 SIGNOFF_CORES ?=
 SIGNOFF_JOBS = $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES))
+# further arguments of both signoff runs: SIGNOFF_ARGS=--release judges the release bars, where nothing may
+# be open
+SIGNOFF_ARGS ?=
 
 .PHONY: signoff signoff-partition signoff-top own-checks check-utilization check-vt-partition check-vt-top \
   check-scan-partition check-scan-top check-xcheck check-flat-timing
@@ -19,10 +22,10 @@ signoff: signoff-partition signoff-top
 	echo "own checks: every check passed"
 
 signoff-partition: $(PARTITION)/final.gds
-	signoff run signoff/kwle_partition.toml $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/kwle_partition
+	signoff run signoff/kwle_partition.toml $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/kwle_partition
 
 signoff-top: $(TOP)/final.gds $(PARTITION_VIEWS)/kwle_partition.lef signoff-partition
-	signoff run signoff/kwle.toml $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/kwle
+	signoff run signoff/kwle.toml $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/kwle
 
 # utilization and threshold flavours
 check-utilization: $(PARTITION)/final.odb

@@ -158,7 +158,7 @@ which is the project's sign-off tool.
 | `make views-partition` | the partition's hand-off views |
 | `make handoff` | the hand-off views of both levels in `build/handoff` |
 | `make pin-tables` | the pin tables of both levels in `doc/` |
-| `make signoff` | both levels to GDS, the `signoff` command at both levels and the project's own checks (hours; `SIGNOFF_CORES=N` sets each sign-off run's cores) |
+| `make signoff` | both levels to GDS, the `signoff` command at both levels and the project's own checks (hours; `SIGNOFF_CORES=N` sets each sign-off run's cores, `SIGNOFF_ARGS=--release` judges the release bars) |
 | `make place-top` | partition abstract, top synthesis, floorplan and placement |
 | `make gds-top` | the top through scan stitching, clock tree, routing, fill and GDS |
 | `make eco-top` | the first repair round on the top's extracted routed database; `make build/top/eco4.odb` runs all four rounds, each on the extraction of the one before |
