@@ -219,6 +219,63 @@ center channel beside it, with the collector's ``cost_data`` registers in
 it as well; finding why the placer's timing-driven passes read no slack;
 each judged at global route before any detailed route.
 
+Top placement without the routability pass (route 14)
+-----------------------------------------------------
+
+The placement log of route 13 shows the cause more closely. The 82 of the
+controller's cells in the east plain channel (x 701.7 to 708.8 um, y 334 to
+369 um) were one bit slice of the best-cost compare: ``best_cost[8]`` to
+``[15]``, their XOR and carry cells, and ``cost_data[9]`` to ``[15]`` of the
+collector with 34 collector cells; the rest of the compare sat in the middle
+plain channel at x 469 to 473 um. Route 12 had spread the same compare along
+the north strip from x 471 to 653 um and met timing with +7.8 ps placed, so
+the spread of the compare, not one channel, is what the placer must avoid.
+``GPL-0106`` prints the worst slack in seconds (``-1e-09``, about -1 ns on
+the spread-out start of the placement, before port buffering and repair), so
+the timing-driven passes did have failing nets to weight; which path read
+-1 ns was not looked up, and why stronger weights changed no bit of the
+placement was not analysed.
+
+Three global placements from route 13's scan database, each with the flow's
+placement script changed in one place (scratch folder, 4 threads):
+
+===============================================  ==========  ==========  ================================
+Trial                                            placed      tree        global route (core_clk, xb_clk)
+===============================================  ==========  ==========  ================================
+a) cells kept out of the west and east plain      diverged    not run     not run
+   channels by placement blockages during global  (GPL-0305)
+   placement
+b) no routability pass (``-routability_driven``   +12.8 ps    +1.6 ps     +2.1 ps, +0.8 ps; no overflow,
+   left out)                                                              4 extra iterations
+c) a fence for the controller in the center       +2.1 ps     +1.5 ps     +1.1 ps, +0.5 ps; no overflow,
+   channel, x 600 to 680 um                                               5 extra iterations
+===============================================  ==========  ==========  ================================
+
+Trial a) did not converge twice: with the blockages reaching into the north
+and south strips it was stopped at iteration 1,500 with an overflow of 1.63,
+and with the blockages over the partitions' rows only it stopped on
+``GPL-0305`` (invalid step length); not analysed further. Trial c) ran its tree and global route on 6 threads, the flow's
+stages on 8. In trial b) the compare stays together: ``cost_data`` between
+x 472 and 525 um, ``best_cost`` between x 498 and 524 um, 961 of the
+controller's cells in the middle plain channel's north half and 195 in the
+north strip beside it; the collector moved 1,393 cells into the middle
+channel (127 in route 13). Its global route used 1,053,426 um of wire
+(route 13: 1,082,757 um) and its worst placed path is
+``u_collector/result_ready[3]`` at +12.8 ps.
+
+Trial b) is the smaller change and the better figures, so the placement
+script dropped the routability pass (commit bb1fd47), and the rebuild went
+on from its placement stage (route 14). Its placement and global-route
+databases are byte for byte those of trial b). The tree stage's link
+balance read -97.2 ps into the partitions and +339.7 ps out of them and
+moved 8 of the 19 shared delay buffers (after the move +109.0 ps and
++154.7 ps). The global-route stage ended at (``reports/groute_clocks.rpt``)::
+
+  clock     setup_wns  setup_tns  failing   hold_wns   hold_tns  failing
+  core_clk        2.1        0.0        0       14.8        0.0        0
+  xb_clk          0.8        0.0        0       11.7        0.0        0
+  fab_clk      1108.0        0.0        0       15.4        0.0        0
+
 State at the end of this session
 --------------------------------
 
