@@ -13,6 +13,10 @@ SIGNOFF_ARGS ?=
   check-scan-partition check-scan-top check-xcheck check-flat-timing
 
 signoff: signoff-partition signoff-top
+	@$(MAKE) --no-print-directory own-checks
+
+# The own checks run one after another, and a failing one does not stop the others.
+own-checks:
 	@failed=""; \
 	for check in check-kit check-utilization check-vt-partition check-vt-top check-channels check-counts \
 	    check-scan-partition check-scan-top check-xcheck check-flat-timing; do \
@@ -21,10 +25,16 @@ signoff: signoff-partition signoff-top
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks: every check passed"
 
+# The partition's run is always made by signoff-partition. The top's run reads the partition's verdict
+# (its levels check), so signoff-top needs a partition run newer than the partition's GDS, and makes one
+# only when there is none; in make signoff the partition's run comes first.
 signoff-partition: $(PARTITION)/final.gds
 	signoff run signoff/kwle_partition.toml $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/kwle_partition
 
-signoff-top: $(TOP)/final.gds $(PARTITION_VIEWS)/kwle_partition.lef signoff-partition
+$(SIGNOFF_OUT)/kwle_partition/report.json: $(PARTITION)/final.gds
+	signoff run signoff/kwle_partition.toml $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/kwle_partition
+
+signoff-top: $(TOP)/final.gds $(PARTITION_VIEWS)/kwle_partition.lef $(SIGNOFF_OUT)/kwle_partition/report.json
 	signoff run signoff/kwle.toml $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/kwle
 
 # utilization and threshold flavours
