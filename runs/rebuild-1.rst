@@ -276,6 +276,40 @@ moved 8 of the 19 shared delay buffers (after the move +109.0 ps and
   xb_clk          0.8        0.0        0       11.7        0.0        0
   fab_clk      1108.0        0.0        0       15.4        0.0        0
 
+Top route 14: detailed route and repair rounds
+----------------------------------------------
+
+The detailed route took 51.7 minutes on 12 threads (peak 12.7 GB), and its
+violation count went from 16,728 after the first iteration to 0 after the
+tenth. The repair rounds then read the sign-off extraction of the database
+before each (``logs/eco*.log``)::
+
+  round 1: before the repairs, setup -27.5 hold -30.9 slew 89.0 capacitance 0.0 fanout 0.0 clock_pin_slew 47.0 edits 0.0 obstructions 0.0
+           634 cells added or resized, 1224 nets of changed cells and 93 nets split inside a pin to route again
+  round 2: before the repairs, setup -37.9 hold 8.1 slew 2.0 capacitance 0.0 fanout 0.0 clock_pin_slew 46.7 edits 0.0 obstructions 0.0
+           57 cells added or resized, 113 nets of changed cells and 83 nets split inside a pin to route again
+  round 3: before the repairs, setup 19.7 hold 0.1 slew 0.0 capacitance 0.0 fanout 0.0 clock_pin_slew 46.7 edits 0.0 obstructions 0.0
+           nothing to repair, the database is written as it came
+  round 4: the same figures, nothing to repair
+
+No net had a wire on the partitions' new obstructions in any round. Round
+1's worst hold paths were the scan inputs into ``u_partition_4``
+(``scan_in[119]``, -30.9 ps at FF, timed as the repair stage times them,
+with the function clocks), and its slew misses were long channel nets up
+to 453 ps (``place23865/A``). Round 2's worst setup path ran from the
+distributor's link branch ``g_branch[1]`` into the collector's
+``entry[2][33]`` (-37.9 ps at SS), with its capture clock 59 ps ahead of the
+launch and a wire stage of 151 ps in the middle plain channel. The
+incremental routes of rounds 1 and 2 ended with 0 violations (10,969 and
+1,769 after their first iterations). Round 3 left the hold of
+``scan_in[119]`` at +0.1 ps at FF, the margin nearest zero that the
+sign-off run judges.
+
+The final stage and GDS followed. The final stage's own clock report, on
+OpenROAD's extraction without the derate, puts the top's 2,213 ``core_clk``
+flops at a mean of 513.6 ps (474.4 to 547.8 ps) and the through-bus stage
+groups at 14.9 ps from their mean of 308.7 ps at SS.
+
 State at the end of this session
 --------------------------------
 

@@ -86,11 +86,16 @@ proc report_eco {reports stage} {
 }
 report_eco $reports before
 
-# A round whose extraction already meets setup and hold at both corners, with no pin over its slew,
-# capacitance or fanout limit, no clock pin over the 55 ps at which the tree's drivers are strengthened
-# below, and no edit or obstruction to route around, has nothing to repair. It writes the database as it
-# came, without the detailed route, which walks the whole die even for a few nets (36 of the fourth
-# round's 52 minutes on route 12). So make can run every round that a route may need.
+# A round whose extraction already meets setup and hold at both corners by the guard below, with no pin
+# over its slew, capacitance or fanout limit, no clock pin over the 55 ps at which the tree's drivers are
+# strengthened below, and no edit or obstruction to route around, has nothing to repair. It writes the
+# database as it came, without the detailed route, which walks the whole die even for a few nets (36 of
+# the fourth round's 52 minutes on route 12). So make can run every round that a route may need.
+# The guard covers the difference between this session's timing and the sign-off run's: the port delays
+# refer to a register clock pin at the mean arrival, picked when the SDC is read, and on route 14 the
+# pick here lay 1.8 ps later than the sign-off run's at FF. The third round read +0.1 ps of hold at
+# scan_in[119] and wrote its database as it came, and the sign-off run read -1.8 ps there in shift mode.
+set slack_guard 5.0
 proc worst_clock_sink_slew {} {
   set worst 0.0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -112,7 +117,7 @@ set met [list setup [sta::worst_slack -max] hold [sta::worst_slack -min] \
   fanout [sta::max_fanout_violation_count] clock_pin_slew [worst_clock_sink_slew] \
   edits $round_edits obstructions [llength $strip_nets]]
 puts "eco: before the repairs, [dict map {key value} $met {format %.1f $value}]"
-if {[dict get $met setup] >= 0.0 && [dict get $met hold] >= 0.0 && [dict get $met slew] == 0 \
+if {[dict get $met setup] >= $slack_guard && [dict get $met hold] >= $slack_guard && [dict get $met slew] == 0 \
     && [dict get $met capacitance] == 0 && [dict get $met fanout] == 0 && [dict get $met clock_pin_slew] <= 55.0 \
     && !$round_edits && ![llength $strip_nets]} {
   puts "eco: nothing to repair, the database is written as it came"

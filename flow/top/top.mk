@@ -145,8 +145,11 @@ $(eval $(call top_eco_round,eco2,eco3,))
 # balance now does the first of them. A round with nothing to repair writes its database as it came.
 TOP_ECO4_EDITS :=
 $(eval $(call top_eco_round,eco3,eco4,$(TOP_ECO4_EDITS)))
+# A fifth round reads the extraction of the fourth round's repairs, which were estimated, and repairs
+# once more what that still shows; it writes its database as it came when nothing is left.
+$(eval $(call top_eco_round,eco4,eco5,))
 
-$(eval $(call top_stage,$(TOP)/final.odb,$(TOP)/eco4.odb,flow/top/final.tcl,flow/top/clock_report.tcl \
+$(eval $(call top_stage,$(TOP)/final.odb,$(TOP)/eco5.odb,flow/top/final.tcl,flow/top/clock_report.tcl \
   flow/top/partition_master.tcl $(TOP_SDC) $(PARTITION_VIEW_FILES),$(PARTITION_VIEWS)))
 
 # top GDS
