@@ -310,6 +310,79 @@ OpenROAD's extraction without the derate, puts the top's 2,213 ``core_clk``
 flops at a mean of 513.6 ps (474.4 to 547.8 ps) and the through-bus stage
 groups at 14.9 ps from their mean of 308.7 ps at SS.
 
+Release sign-off runs on rebuild 1
+----------------------------------
+
+``make signoff`` takes ``SIGNOFF_ARGS`` for both sign-off runs (commit
+1f473e4), and ``signoff-top`` now needs only a partition run newer than the
+partition's GDS (commit 770bdf0), so the partition's run could go beside the
+top's repair rounds. Both runs judged the release bars (``--release``), on
+the rebuild's folder at commit 770bdf0.
+
+The partition, ``make SIGNOFF_CORES=3 SIGNOFF_ARGS=--release
+signoff-partition`` (40 minutes)::
+
+  SIGNOFF PASS kwle_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with the figures of route 5 repaired (setup +2.8 ps, hold +9.1 ps,
+152.47 mW, tile time 2,503 cycles, bin-update latency 4 cycles) and the
+lock check passing.
+
+The top, route 14 after its four rounds, ``make SIGNOFF_CORES=12
+SIGNOFF_ARGS=--release signoff-top`` (68 minutes)::
+
+  FAIL  slack        29 of 30 items passed, 1337 s
+          fail hold/shift/FF: -0.001756 ns (at least 0), scan_in[119] to u_partition_4/scan_in[23]; 1 of 11278 endpoints miss, by 0.001756 ns in all
+  FAIL  record       15 of 16 items passed, 0 s
+          fail cell_area_um2: 5333.9, recorded as 5462.4 (within 109)
+  SIGNOFF FAIL kwle (not signed off): 28 passed; failed: slack, record; not applicable: frozen, antenna, rebuilt, faults
+
+Every other check passed: setup +19.7 ps at SS (the link branch
+``g_branch[1]`` into the collector's ``entry[4][8]``), function-mode hold
++14.8 ps at FF, port skew within its limits on all three clocks, the worst
+clock pin at 42.6 ps (TT), routing, DRC (0 violations on the sampled
+windows), LVS, IR (VDD 1.253%, VSS 0.866% of the supply at 1,372.6 mW,
+limit 2.0%), the gate-level runs and the levels check on the partition's
+passing run. The cell area is 2.4% under the recorded figure of route 12
+(5,462.4 um2); the record check holds a run within 2% of
+``runs/signoff.csv``, which only a recorded passing run of the new layout
+can move.
+
+The hold miss is one shift-mode path from a scan input into a partition
+(``build/signoff/kwle/timing/shift/FF/hold.rpt``)::
+
+     1   20.7794    0.0289    0.0284    0.3639 v scan_in[119] (in)
+     1    2.7392    0.0128    0.0292    0.3930 v hold29777/Y (BUFx2_ASAP7_75t_R)
+     1    4.7288    0.0060    0.0160    0.4091 v wire17005/Y (BUFx16f_ASAP7_75t_R)
+                    0.0103    0.0027    0.4117 v u_partition_4/scan_in[23] (kwle_partition)
+                                          0.4117   data arrival time
+  ...
+                                         -0.0018   slack (VIOLATED)
+
+The repair rounds had read the same path at +0.1 ps: the third round's
+extraction gave setup +19.7 ps and hold +0.1 ps with nothing else to
+repair, so the third and fourth rounds wrote their databases as they came.
+The two sessions time the path alike but for its reference: the port
+delays refer to a register clock pin at the mean arrival, picked when the
+SDC is read, and the repair stage's pick arrived at 337.3 ps at FF, the
+sign-off run's (``u_collector/skid_data[101]``) at 335.5 ps. A round that
+skips on a slack of +0.1 ps therefore leaves no room for that difference.
+The rounds now write a database as it came only when setup and hold reach
+a guard of 5 ps, and a fifth round reads the extraction of the fourth
+round's repairs (commit 26077ea). Had the guard been there, the third round
+would have run its hold repair, whose margin is 15 ps.
+
+The project's own checks on route 14's final database, each run as the
+``own-checks`` target runs it (``make -o build/top/final.odb CHECK``, since
+the pulled ``top.mk`` makes the final database from the fifth round):
+``check-kit`` (300 files read, none with a 128x64 macro),
+``check-utilization`` (54.65%), ``check-vt-partition`` (14.09%),
+``check-vt-top`` (20.23%), ``check-channels``, ``check-counts`` (232
+macros), ``check-scan-partition`` (24 of 24), ``check-scan-top`` (208 of
+208) and ``check-xcheck`` passed. ``make handoff`` wrote the 25 files of both
+levels from route 14's final database and the partition's, and every check
+of the target passed.
+
 State at the end of this session
 --------------------------------
 

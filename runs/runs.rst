@@ -44,6 +44,12 @@ top route 12 repaired, round 3      202a0cc   sign-off    -14.3     -59.8     +1
 top route 12 repaired, round 4      e1dfb21   sign-off    +10.3     0         +15.0     0         0      5,462
 partition route 5, rebuild 1        69ff04e   sign-off    +2.8      0         +9.1      0         0      12,077
 top route 13, rebuild 1             69ff04e   global rt.  -106.5    -8,266.3  +14.0     0         n/a    not read
+partition route 5, rebuild 1, rel.  770bdf0   sign-off    +2.8      0         +9.1      0         0      12,077
+top route 14, rebuild 1             bb1fd47   global rt.  +0.8      0         +11.7     0         n/a    not read
+top route 14                        bb1fd47   routed      -27.5     -400.3    -30.9     0         0      not read
+top route 14 repaired               bb1fd47   routed      -37.9     -273.7    +8.1      0         0      not read
+top route 14 repaired, round 2      bb1fd47   routed      +19.7     0         +0.1      0         0      not read
+top route 14 repaired, round 4      770bdf0   sign-off    +19.7     0         -1.8      0         0      5,334
 ==================================  ========  ==========  ========  ========  ========  ========  =====  ==========
 
 Placement runs marked "(older)" were made on the way to commit 3b51a13 with
@@ -77,11 +83,16 @@ beside the top's final stage and sign-off groups, and the run on commit
 beside ``make handoff`` on 4 threads, and the run on commit a346cc7 in 14
 minutes alone. The run on commit fa22667 passed in 20 minutes beside the
 rebuild's partition placement and top synthesis, and the run on commit
-7f23714 in 15 minutes alone. The rows marked "routed"
+7f23714 in 15 minutes alone. The run on commit 1f473e4 passed in 21 minutes
+beside the top's detailed route on 12 threads, and the run on commit 3b3e560
+in 20 minutes beside the top's repair rounds and the partition's release
+sign-off run. The rows marked "routed"
 are the sign-off command's timing, electrical and clock groups alone
 (``--only timing,electrical,clocks``, with ``routing`` for round 2) on the
 final database, not a full sign-off run. The hold of top route 12 repaired is in shift mode; in function
-mode it is +14.0 ps.
+mode it is +14.0 ps. The routed rows of top route 14 are instead the
+repair stage's own timing of the sign-off extraction, at the start of the
+round that follows (``eco: before the repairs``).
 
 Records:
 
@@ -101,6 +112,6 @@ Records:
 - top route 12 repaired on its extracted database: ``top-eco-12.rst``
 - top route 12, second and third repair rounds, the abstracts' obstructions over the outline's height: ``top-eco-12-rounds.rst``
 - top route 12, fourth repair round, the partition views at the top's data slew, SIGNOFF PASS: ``top-eco-12-round4.rst``
-- rebuild 1, both levels from a clean clone (the partition identical to route 5 repaired, SIGNOFF PASS; the top's route 13 stopped after its global route): ``rebuild-1.rst``
+- rebuild 1, both levels from a clean clone (the partition identical to route 5 repaired, SIGNOFF PASS with the release bars; the top's route 13 stopped after its global route; route 14, placed without the routability pass, failed its release run on one shift-mode hold path, -1.8 ps, and the record check): ``rebuild-1.rst``
 
 Pictures are in ``images/`` and short report excerpts in ``excerpts/``.

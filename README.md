@@ -12,31 +12,36 @@ decode cluster. It is implemented on ASAP7 at 943 ps (1.06 GHz, SS, 0.63 V,
 
 ![routed top, route 12 after its fourth repair round (flow of commit 8a18bf7)](runs/images/top_routed_12_round4.png)
 
-Both levels are signed off on their current databases, but not yet from one
-clean rebuild of both, so release 1.0 is not made. The partition: route 5,
-repaired on its extracted routed database, gave SIGNOFF PASS in its full
-sign-off run (`runs/partition-eco-5.rst`, scripts of commit db7a95a) at the
-outline fixed at RTL freeze (224.10 x 160.38 um). Rebuilt by `make` from a
-clean clone at fixed thread counts (`runs/rebuild-1.rst`, commit 69ff04e), it
-came out the same: DEF, netlist and views identical, SPEF and GDS identical
-but for their dates, and its full sign-off run in the rebuild gave SIGNOFF
-PASS again (setup +2.8 ps, hold +9.1 ps), with the partition's own checks
-passing.
+Both levels have signed off, but not yet from one clean rebuild of both, so
+release 1.0 is not made. The partition: route 5, repaired on its extracted
+routed database, gave SIGNOFF PASS in its full sign-off run
+(`runs/partition-eco-5.rst`, scripts of commit db7a95a) at the outline fixed
+at RTL freeze (224.10 x 160.38 um). Rebuilt by `make` from a clean clone at
+fixed thread counts (`runs/rebuild-1.rst`), it came out the same (DEF,
+netlist and views identical, SPEF and GDS identical but for their dates),
+and in the rebuild its sign-off run with the release bars
+(`make signoff-partition SIGNOFF_ARGS=--release`, commit 770bdf0) gave
+SIGNOFF PASS (29 passed, setup +2.8 ps, hold +9.1 ps).
 
 The top: route 12 after four repair rounds on its extracted routed databases
 (`runs/top-eco-12.rst`, `runs/top-eco-12-rounds.rst`,
 `runs/top-eco-12-round4.rst`, flow of commit 8a18bf7) gave SIGNOFF PASS in its
 full sign-off run (`signoff run --record` at commit e1dfb21, 29 checks
-passed): setup +10.3 ps at SS, hold +15.0 ps at FF, routing, DRC, LVS, IR
-(1.181% VDD, 0.803% VSS at 1,372.7 mW), clocks, electrical and the 24
-gate-level runs. The project's own checks pass on the same databases, flat
-timing across the hierarchy included (setup +2.8 ps at SS, hold +8.5 ps at
-FF). `signoff/pending` is empty. Route 12 was made by a chain of flow
-versions. The rebuild made the top again with the current flow (route 13)
-up to its global route, which read -106.5 ps on 366 endpoints: its new
-placement splits the grouping controller between two plain channels
-(`runs/rebuild-1.rst`). The top's rebuild stopped there, so the top is not
-yet signed off from a clean rebuild.
+passed), and the project's own checks passed on it, flat timing across the
+hierarchy included. Route 12 was made by a chain of flow versions. The
+rebuild made the top again with the current flow: route 14, placed without
+the placer's routability pass (commit bb1fd47), which had split the grouping
+controller over two plain channels in route 13, routed with 0 violations
+and repaired in four rounds. Its sign-off run with the release bars (commit
+770bdf0) passed 28 checks and failed two: hold in shift mode at FF, -1.8 ps
+on one path (`scan_in[119]` into `u_partition_4`), which the repair rounds
+had read at +0.1 ps and left, and the record check, since the new layout's
+cell area (5,333.9 um2) lies 2.4% under route 12's recorded figure. Setup
+was +19.7 ps at SS, IR 1.253% (VDD) and 0.866% (VSS), DRC and LVS clean.
+The repair rounds now skip only with 5 ps of setup and hold in hand, and a
+fifth round checks the fourth one's repairs (commit 26077ea); route 14's
+rounds are being run again with them. So the top is not yet signed off from
+a clean rebuild.
 
 RTL freeze was declared at commit 63c916c. Since then the RTL has changed only
 in assertion code, so that each module's checks wait for its reset (commit
@@ -97,29 +102,22 @@ runs.
 Open:
 
 - A clean rebuild and release 1.0. The signed-off top, route 12, was made by
-  a chain of flow versions: its floorplan to third repair round by the flow
-  of commit b84cfdc with the partition's earlier views, the fourth round by
-  commit 8a18bf7, with tree and hold-buffer edits that named route 12's
-  instances. The current flow makes a new top: its tree stage levels the
-  link into the partitions by itself (commit b4e2980), and the fourth
-  round's instance edits are gone. Rebuild 1 (`runs/rebuild-1.rst`) rebuilt
-  the partition exactly and signed it off. Its top, route 13, reached its
-  global route at -106.5 ps (TNS -8,266.3 ps, 366 endpoints, route 12 had
-  -3.3 ps there): the placer, whose congestion estimate changed with the
-  abstract's obstructions of commit b84cfdc, split the grouping controller
-  between the middle and east plain channels, and its best-cost paths cross
-  235 um twice. Two fences for the controller at global placement failed
-  (overflow in one, the other cells pushed out in the other), and stronger
-  timing-driven net weights changed nothing (the placer's timing-driven
-  passes read a worst slack of -1e-09 and weight no net; not analysed). The detailed
-  route, repair rounds and sign-off of the top were not run, so `make
-  signoff` on a clean checkout has not been shown to give SIGNOFF PASS at
-  the top, and release 1.0 (`runs/release-1.0.rst`, `signoff run --release`
-  at both levels) was not run.
-- The tree stage's link balance (commit b4e2980) is new in route 13 and has
-  not been through a routed run: on route 13 it moved 11 of 19 shared delay
-  buffers out (setup into the partitions -187.0 to +100.3 ps, out of them
-  +399.7 to +143.4 ps, on estimated wires before the setup repair).
+  a chain of flow versions. Rebuild 1 (`runs/rebuild-1.rst`) rebuilt the
+  partition exactly and signed it off with the release bars. Its top, route
+  14, failed the release run on one shift-mode hold path (-1.8 ps at FF,
+  `scan_in[119]` into `u_partition_4`) and on the record check (cell area
+  2.4% under route 12's recorded figure). The repair rounds' 5 ps guard and
+  fifth round (commit 26077ea) are not yet through a sign-off run. What
+  remains: route 14's rounds with the guard, the final stage, a recorded
+  passing sign-off run of the top (`--record`, which moves the recorded
+  figures to the new layout), then `make signoff SIGNOFF_ARGS=--release`
+  and `runs/release-1.0.rst`. `doc/integration.rst` still gives the figures
+  of route 12 and route 5 repaired.
+- The tree stage's link balance (commit b4e2980) went through route 14: it
+  moved 8 of 19 shared delay buffers out (setup into the partitions -97.2
+  to +109.0 ps, out of them +339.7 to +154.7 ps, on estimated wires), and
+  the release run read +19.7 ps of setup at SS with the worst path between
+  top flops, from the link branch `g_branch[1]` into the collector.
 - The mirroring step (`optimize_mirroring`) does not repeat exactly: in the
   rebuild two cells of the partition's placement and two hold buffers of its
   tree stage were mirrored the other way. The later detailed placements put
@@ -135,12 +133,12 @@ Open:
   timing on the link into `u_partition_3` (+25.3 against +17.0 ps at
   `link_data[13]`); not analysed.
 - The repair stages on the extracted routed databases (`make eco-partition`,
-  and the top's four rounds up to `build/top/eco4.odb`) are part of the
+  and the top's five rounds up to `build/top/eco5.odb`) are part of the
   chain: each level's final database is made from the repaired one. Their
   incremental detailed routes still walk the whole die in the first
   iteration (23 minutes on 10 threads at 32.5 GB for the partition; 36 of the
   52 minutes on 12 threads of the top's fourth round). A top round with
-  nothing to repair now skips its route.
+  nothing to repair, and 5 ps of setup and hold in hand, skips its route.
 
 ## Using the repository
 
@@ -159,9 +157,10 @@ which is the project's sign-off tool.
 | `make handoff` | the hand-off views of both levels in `build/handoff` |
 | `make pin-tables` | the pin tables of both levels in `doc/` |
 | `make signoff` | both levels to GDS, the `signoff` command at both levels and the project's own checks (hours; `SIGNOFF_CORES=N` sets each sign-off run's cores, `SIGNOFF_ARGS=--release` judges the release bars) |
+| `make signoff-partition`, `make signoff-top`, `make own-checks` | the three parts of `make signoff`; `signoff-top` reads a partition run newer than the partition's GDS and runs one only when there is none |
 | `make place-top` | partition abstract, top synthesis, floorplan and placement |
 | `make gds-top` | the top through scan stitching, clock tree, routing, fill and GDS |
-| `make eco-top` | the first repair round on the top's extracted routed database; `make build/top/eco4.odb` runs all four rounds, each on the extraction of the one before |
+| `make eco-top` | the first repair round on the top's extracted routed database; `make build/top/eco5.odb` runs all five rounds, each on the extraction of the one before |
 | `python3 model/make_cases.py` | regenerates the test cases in `tests/cases` |
 
 `build/` holds every result and is not committed. A stage is redone when the
