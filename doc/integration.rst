@@ -440,18 +440,21 @@ Known limitations
 -----------------
 
 Both levels signed off with ``signoff/pending`` empty: partition route 5
-repaired and top route 12 after its fourth repair round. The limitations
-below are not reported by a sign-off check.
+repaired and top route 12 after its fourth repair round. The clean rebuild
+of both levels (rebuild 1) signed the partition off again with the release
+bars; its top, route 14, missed one shift-mode hold path by 1.8 ps and the
+record of route 12's cell area, and both stand in ``signoff/pending`` (see
+the README). The limitations below are not reported by a sign-off check.
 
 .. list-table::
    :header-rows: 1
 
    * - Limitation
      - Where it is recorded
-   * - the signed-off databases come from a chain of flow versions, and a
-       clean rebuild with the current flow has not been run; the fourth
-       round's tree and hold-buffer edits name instances of top route 12
-     - README, ``runs/top-eco-12-round4.rst``
+   * - the signed-off top database comes from a chain of flow versions; the
+       clean rebuild with the current flow (top route 14) has not yet signed
+       off
+     - README, ``runs/rebuild-1.rst``
    * - the partition's setup checks are taken at 120 ps on every data port;
        on the link into ``u_partition_3`` the view still reads about 8 ps
        more slack than flat timing (+25.3 against +17.0 ps), not analysed

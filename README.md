@@ -111,8 +111,9 @@ Open:
   remains: route 14's rounds with the guard, the final stage, a recorded
   passing sign-off run of the top (`--record`, which moves the recorded
   figures to the new layout), then `make signoff SIGNOFF_ARGS=--release`
-  and `runs/release-1.0.rst`. `doc/integration.rst` still gives the figures
-  of route 12 and route 5 repaired.
+  and `runs/release-1.0.rst`. Both misses stand in `signoff/pending` with
+  their figures. `doc/integration.rst` still gives the figures of route 12
+  and route 5 repaired.
 - The tree stage's link balance (commit b4e2980) went through route 14: it
   moved 8 of 19 shared delay buffers out (setup into the partitions -97.2
   to +109.0 ps, out of them +339.7 to +154.7 ps, on estimated wires), and
