@@ -379,16 +379,28 @@ the pulled ``top.mk`` makes the final database from the fifth round):
 ``check-utilization`` (54.65%), ``check-vt-partition`` (14.09%),
 ``check-vt-top`` (20.23%), ``check-channels``, ``check-counts`` (232
 macros), ``check-scan-partition`` (24 of 24), ``check-scan-top`` (208 of
-208) and ``check-xcheck`` passed. ``make handoff`` wrote the 25 files of both
+208), ``check-xcheck`` and ``check-flat-timing`` passed. Flat timing across
+the hierarchy, on the two sign-off runs' netlists and extractions, read in
+function mode setup +2.8 ps (SS) and hold +23.7 ps (SS) and +8.2 ps (FF),
+and in shift mode hold +24.9 ps (SS) and +11.0 ps (FF), between registers
+and macros; with the port paths included it reported -65.8 ps of setup at
+SS in function mode, which it leaves to the top's sign-off run (port paths
+judged there, +19.7 ps). ``make handoff`` wrote the 25 files of both
 levels from route 14's final database and the partition's, and every check
 of the target passed.
 
 State at the end of this session
 --------------------------------
 
-The rebuild's folder holds the partition complete and signed off, and the
-top through its global route (route 13, -106.5 ps). The top's detailed
-route, repair rounds, final stage, sign-off and the project's top-level
-checks were not run, so rebuild 1 has not shown ``make signoff`` passing
-at both levels. The stages are content-stamped, so a later run in the same
-folder starts again at the first stage whose inputs change.
+The rebuild's folder holds the partition complete and signed off with the
+release bars, and top route 14 complete through GDS after four rounds, with
+its release run failed on the two items above. The repair rounds were
+started again in the same folder with the guard of commit 26077ea (the
+content stamps redo every round, since ``flow/top/eco.tcl`` changed): the
+first round read and repaired exactly what it had read before (setup
+-27.5 ps, hold -30.9 ps, 634 cells), and its detailed route was running
+when this record was written. Left to do, in order: the rounds up to the
+fifth, the final stage and GDS, the top's sign-off run with ``--record``
+(the record check holds route 12's cell area until a recorded run moves
+it), then ``make signoff SIGNOFF_ARGS=--release`` and the release record.
+The hand-off views and ``doc/integration.rst`` follow the final database.
