@@ -40,8 +40,9 @@ cell area (5,333.9 um2) lies 2.4% under route 12's recorded figure. Setup
 was +19.7 ps at SS, IR 1.253% (VDD) and 0.866% (VSS), DRC and LVS clean.
 The repair rounds now skip only with 5 ps of setup and hold in hand, and a
 fifth round checks the fourth one's repairs (commit 26077ea); route 14's
-rounds are being run again with them. So the top is not yet signed off from
-a clean rebuild.
+rounds have not yet been run through with them. The project's own checks
+passed on route 14 and the rebuilt partition, flat timing included. So the
+top is not yet signed off from a clean rebuild.
 
 RTL freeze was declared at commit 63c916c. Since then the RTL has changed only
 in assertion code, so that each module's checks wait for its reset (commit
