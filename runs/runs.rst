@@ -86,7 +86,8 @@ rebuild's partition placement and top synthesis, and the run on commit
 7f23714 in 15 minutes alone. The run on commit 1f473e4 passed in 21 minutes
 beside the top's detailed route on 12 threads, and the run on commit 3b3e560
 in 20 minutes beside the top's repair rounds and the partition's release
-sign-off run. The rows marked "routed"
+sign-off run, and the run on commit b25d136 in 24 minutes beside a repair
+round's detailed route and flat timing. The rows marked "routed"
 are the sign-off command's timing, electrical and clock groups alone
 (``--only timing,electrical,clocks``, with ``routing`` for round 2) on the
 final database, not a full sign-off run. The hold of top route 12 repaired is in shift mode; in function
