@@ -398,8 +398,10 @@ its release run failed on the two items above. The repair rounds were
 started again in the same folder with the guard of commit 26077ea (the
 content stamps redo every round, since ``flow/top/eco.tcl`` changed): the
 first round read and repaired exactly what it had read before (setup
--27.5 ps, hold -30.9 ps, 634 cells), and its detailed route was running
-when this record was written. Left to do, in order: the rounds up to the
+-27.5 ps, hold -30.9 ps, 634 cells), its database came out at the same
+size as before (139,654,866 bytes), and the second round read the same
+extraction figures as before (setup -37.9 ps, hold +8.1 ps); its detailed
+route was running when this record was written. Left to do, in order: the rounds up to the
 fifth, the final stage and GDS, the top's sign-off run with ``--record``
 (the record check holds route 12's cell area until a recorded run moves
 it), then ``make signoff SIGNOFF_ARGS=--release`` and the release record.
