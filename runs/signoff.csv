@@ -1,6 +1,6 @@
 name,figure,value
 kwle,bench_pixels_per_kcycle,795
-kwle,cell_area_um2,5462.35
+kwle,cell_area_um2,5335.04
 kwle,core_area_um2,351755
 kwle,die_area_um2,354601
 kwle,excepted_endpoints,616
@@ -12,7 +12,7 @@ kwle,power_mw,1372.71
 kwle,setup_slack_ns,0.010313
 kwle,synth_cells,26933
 kwle,timed_endpoints,23924
-kwle,wire_length_um,1.01328e+06
+kwle,wire_length_um,999245
 kwle_partition,bench_bin_update_cycles,4
 kwle_partition,bench_queued_tile_cycles,4759
 kwle_partition,bench_tile_cycles,2503
