@@ -11,9 +11,9 @@ fabric clocks and resets are on the north edge.
 
 The views are written by ``make handoff`` from the final databases of both
 levels. The figures below come from partition route 5 after its repair stage
-and top route 12 after its fourth repair round, from their full sign-off runs
-(both SIGNOFF PASS) and from the hand-off session on the two databases, and
-each figure names its run; a figure that names partition route 3 or top route
+and top route 14 after its fifth repair round, both made in rebuild 1, from
+their release sign-off runs at commit 18242f9 (both SIGNOFF PASS) and from
+the hand-off session on the two databases, and each figure names its run; a figure that names partition route 3 or top route
 10 was not measured again. The top's pin positions come from top route
 11, which moved the NoC result ports next to ``core_clk``. Both levels have the outline fixed at RTL
 freeze (specification, section *Die*).
@@ -27,8 +27,8 @@ lists them in ``<folder>/MANIFEST`` with their SHA-256, the commit, the files
 of the checkout that differ from it, and the run folders and hashes of the two
 databases. A failing step stops the target. The current views were made from
 ``build/partition`` (partition route 5 repaired) and ``build/top`` (top route
-12, fourth round) at commit c58ee0b, and every check of the target passed (25
-files).
+14, fifth round) of rebuild 1 at commit 18242f9, and every check of the target
+passed (25 files).
 
 .. list-table::
    :header-rows: 1
@@ -84,7 +84,7 @@ resolved for one mode on the extracted slow corner, with every port budget as a
 number and its reference register named. The feed points come from the top's
 sign-off configuration, or from the copy that ``HANDOFF_FEEDS`` names, and the
 target stops when a point misses the M9 pins of the top's database. The views
-of top route 12 after its fourth repair round took the committed feed points
+of top route 14 after its fifth repair round took the committed feed points
 (1,410), which its sign-off run also read (528 on ``VDD``, 882 on ``VSS``).
 
 The clock tree paths of the top's models are written again from the clock
@@ -200,34 +200,35 @@ the hand-off model gives the pin, without the derate.
      - Liberty view, min to max
    * - ``kwle/core_clk``
      - SS, TT, FF
-     - 760.6, 566.7, 454.8 (top route 12, round 4)
-     - 596.5 to 805.9, 465.7 to 612.3, 390.1 to 501.4
+     - 600.4, 445.5, 356.2 (top route 14, round 5)
+     - 568.0 to 810.8, 419.8 to 614.4, 334.4 to 502.0
    * - ``kwle/fab_clk``
      - SS, TT, FF
-     - 97.4, 71.8, 56.8 (top route 12, round 4)
-     - 66.7 to 73.4, 52.3 to 58.1, 43.7 to 49.0
+     - 84.1, 62.0, 49.4 (top route 14, round 5)
+     - 60.1 to 66.4, 46.1 to 51.6, 38.1 to 43.1
    * - ``kwle/xb_clk``
      - SS, TT, FF
-     - 624.5, 512.7, 449.5 (top route 12, round 4)
-     - 563.7 to 667.8, 460.9 to 553.7, 401.7 to 488.4
+     - 633.4, 520.4, 456.4 (top route 14, round 5)
+     - 598.0 to 650.6, 490.8 to 536.5, 429.5 to 471.8
    * - ``kwle_partition/core_clk``
      - SS, TT, FF
      - 347.9, 252.7, 198.3 (partition route 5 repaired)
      - 272.1 to 452.0, 202.2 to 323.2, 161.2 to 249.2
 
-The fourth repair round of top route 12 took two of the delay buffers shared
-by the top's own ``core_clk`` flops out of the tree (52 ps at SS), because the
-link receivers behind the partition pins are clocked near the partitions'
-clock root, well ahead of the partition's latest clock tree path, which the
-tree stage had balanced the top's flops against. The final stage's clock
-report, on its own extraction and without the derate, puts the eight
-partition pins at 154.5 to 167.1 ps and the top's own flops at a mean of
-659.9 ps at SS; it reads lower than the sign-off run, and the difference was
-not analysed.
+The link receivers behind the partition pins are clocked near the
+partitions' clock root, well ahead of the partition's latest clock tree
+path, against which the tree stage first balances the top's own ``core_clk``
+flops. The tree stage of top route 14 therefore took 8 of the 19 delay
+buffers shared by the top's flops out of the tree again, until the worst
+setup slack into the partitions' pins and out of them were level. The final
+stage's clock report, on its own extraction and without the derate, puts the
+eight partition pins at 154.5 to 167.1 ps and the top's own flops at a mean
+of 513.6 ps (474.4 to 547.8 ps) at SS. It reads lower than the sign-off run,
+and the difference was not analysed.
 
 The through-bus stage groups must lie within 30 ps of their mean. The final
-stage of top route 12, round 4, reads them at 14.5 ps from their mean of
-309.6 ps at SS (west 321.6, middle 295.1, east 312.1 ps, on its own
+stage of top route 14, round 5, reads them at 14.9 ps from their mean of
+308.7 ps at SS (west 321.6, middle 293.8, east 310.8 ps, on its own
 extraction, without the derate). The table below is the hand-off session's
 measurement on the extracted top route 10, kept for reference; it was not
 measured again.
@@ -347,16 +348,16 @@ shape of its own supply, which the hand-off checks.
      - Source
    * - power on the workload, TT
      - 152.5 mW (route 5 repaired); of it 120.3 mW in the 29 macros (route 3)
-     - 8 x 152.5 + 12.7 = 1,233 mW
-     - partition route 5 repaired, top route 12 round 4 (top's own 12.7 mW)
+     - 8 x 152.5 + 12.6 = 1,232 mW
+     - partition route 5 repaired, top route 14 round 5 (top's own 12.6 mW)
    * - current at 0.7 V
      - 218 mA
      - 1.76 A
      - from the power above
    * - power in the top's sign-off run
      - 170 mW, 243 mA at 0.7 V
-     - 8 x 170 + 12.7 = 1,373 mW, 1.96 A at 0.7 V
-     - top's limits, top route 12 round 4
+     - 8 x 170 + 12.6 = 1,373 mW, 1.96 A at 0.7 V
+     - top's limits, top route 14 round 5
    * - estimate
      - 170 mW (270 mA at 0.63 V)
      - about 1.5 W
@@ -370,16 +371,16 @@ runs at 0.7 V.
 Level          Budget                ``VDD``                     ``VSS``
 =============  ====================  ==========================  ==========================
 partition      0.5%, 3.5 mV          2.04 mV, 0.291% (route 5)   2.42 mV, 0.345% (route 5)
-top            2.0%, 14 mV           8.27 mV, 1.181% (route 12)  5.62 mV, 0.803% (route 12)
+top            2.0%, 14 mV           8.77 mV, 1.253% (route 14)  6.07 mV, 0.867% (route 14)
 =============  ====================  ==========================  ==========================
 
 The top's analysis draws 170 mW from each partition, the figure of the top's
 limits, through the partition's M6 power pins. The partition's abstract writes
 each M6 power strap as segments of 5.4 um, so that the current enters along
 the strap as the partition draws it. The top figures are from the full
-sign-off run of route 12 after its fourth repair round, the partition's from
+sign-off run of route 14 after its fifth repair round, the partition's from
 route 5 repaired; the drop maps are ``runs/images/*_ir_*.png``. Added, the
-worst drops of the two levels are 1.47% on ``VDD`` and 1.15% on ``VSS``,
+worst drops of the two levels are 1.54% on ``VDD`` and 1.21% on ``VSS``,
 against the 2.5% limit.
 
 Scan
@@ -393,9 +394,9 @@ chains take the last ports.
 Top chains     Content                 Clock         Flops a chain
 =============  ======================  ============  =====================================
 0 to 191       partition chains        ``core_clk``  520 or 521 (partition route 5)
-192 to 197     top                     ``core_clk``  368 to 372 (top route 12)
-198 to 206     top, through-bus        ``xb_clk``    343 to 345 (top route 12)
-207            top, fabric side        ``fab_clk``   84 (top route 12)
+192 to 197     top                     ``core_clk``  368 to 372 (top route 14)
+198 to 206     top, through-bus        ``xb_clk``    343 to 345 (top route 14)
+207            top, fabric side        ``fab_clk``   84 (top route 14)
 =============  ======================  ============  =====================================
 
 No chain crosses a clock domain, ends on the first stage of a synchronizer or
@@ -406,8 +407,8 @@ ten ``core_clk`` cycles before and after each change, because the flow gives
 its buffer tree a multicycle path of ten core cycles. In ``func`` the scan
 ports carry no data and are not timed.
 
-The scan shift simulation passed on all 208 ports of top route 12 after its
-fourth repair round and on the 24 chains of partition route 5 repaired, with
+The scan shift simulation passed on all 208 ports of top route 14 after its
+fifth repair round and on the 24 chains of partition route 5 repaired, with
 the ``scan_en`` stability check.
 
 Reduced kit
@@ -439,22 +440,20 @@ Estimates
 Known limitations
 -----------------
 
-Both levels signed off with ``signoff/pending`` empty: partition route 5
-repaired and top route 12 after its fourth repair round. The clean rebuild
-of both levels (rebuild 1) signed the partition off again with the release
-bars; its top, route 14, missed one shift-mode hold path by 1.8 ps and the
-record of route 12's cell area, and both stand in ``signoff/pending`` (see
-the README). The limitations below are not reported by a sign-off check.
+Both levels signed off with the release bars and ``signoff/pending`` empty:
+partition route 5 repaired and top route 14 after its fifth repair round,
+both made in rebuild 1 (release 1.0). The limitations below are not
+reported by a sign-off check.
 
 .. list-table::
    :header-rows: 1
 
    * - Limitation
      - Where it is recorded
-   * - the signed-off top database comes from a chain of flow versions; the
-       clean rebuild with the current flow (top route 14) has not yet signed
-       off
-     - README, ``runs/rebuild-1.rst``
+   * - the release databases were made in one rebuild folder brought forward
+       by ``git pull`` from commit 867845e to 18242f9, with ``make`` redoing
+       each stage whose inputs changed, not by one ``make`` from one commit
+     - ``runs/release-1.0.rst``
    * - the partition's setup checks are taken at 120 ps on every data port;
        on the link into ``u_partition_3`` the view still reads about 8 ps
        more slack than flat timing (+25.3 against +17.0 ps), not analysed

@@ -389,20 +389,51 @@ judged there, +19.7 ps). ``make handoff`` wrote the 25 files of both
 levels from route 14's final database and the partition's, and every check
 of the target passed.
 
-State at the end of this session
---------------------------------
+Repair rounds with the guard
+----------------------------
 
-The rebuild's folder holds the partition complete and signed off with the
-release bars, and top route 14 complete through GDS after four rounds, with
-its release run failed on the two items above. The repair rounds were
-started again in the same folder with the guard of commit 26077ea (the
-content stamps redo every round, since ``flow/top/eco.tcl`` changed): the
-first round read and repaired exactly what it had read before (setup
--27.5 ps, hold -30.9 ps, 634 cells), its database came out at the same
-size as before (139,654,866 bytes), and the second round read the same
-extraction figures as before (setup -37.9 ps, hold +8.1 ps); its detailed
-route was running when this record was written. Left to do, in order: the rounds up to the
-fifth, the final stage and GDS, the top's sign-off run with ``--record``
-(the record check holds route 12's cell area until a recorded run moves
-it), then ``make signoff SIGNOFF_ARGS=--release`` and the release record.
-The hand-off views and ``doc/integration.rst`` follow the final database.
+The rounds ran again in the rebuild's folder with the guard of commit
+26077ea, by ``make -j1 build/top/final.gds``. The content stamps redid
+every round, since ``flow/top/eco.tcl`` had changed. The first two rounds
+repeated the earlier ones exactly (the same figures before the repairs, the
+same edits, databases of the same size). The third round read +0.1 ps of
+hold, under the guard, and repaired:
+
+==========  ============  ===========  =====================================  ==========
+Round       Setup before  Hold before  Edits                                  Minutes
+==========  ============  ===========  =====================================  ==========
+1           -27.5 ps      -30.9 ps     634 cells (as before)                  not timed
+2           -37.9 ps      +8.1 ps      57 cells, 0 router violations          42
+3           +19.7 ps      +0.1 ps      16 cells, 0 router violations          43
+4           +25.7 ps      +11.9 ps     none, written as it came               3
+5           +25.7 ps      +11.9 ps     none, written as it came               2
+==========  ============  ===========  =====================================  ==========
+
+The figures are the repair stage's own timing of the sign-off extraction
+of the round before, setup at SS and hold at FF. In the third round the
+setup repair took the 35 endpoints under its 30 ps margin to +30.1 ps
+(10 cells sized up, 3 pin swaps), the hold repair put 5 hold buffers and
+one sizing on the 6 endpoints under its 15 ps margin, from
+``u_partition_4/scan_in[23]`` at +0.05 ps to +15.0 ps, and the electrical
+repair added one buffer. The final stage and GDS took 2 minutes
+(``build/top/logs/final.log``: 2,213 top ``core_clk`` flops at a mean of
+513.6 ps, through-bus stage groups within 14.9 ps of their mean of
+308.7 ps at SS, as after four rounds).
+
+The sign-off command refuses ``--record`` together with ``--release``, and
+the record check holds a run to ``runs/signoff.csv``. The top's cell area
+and wire length were therefore recorded from route 14 after its fifth round
+by ``signoff run signoff/kwle.toml --only placement,routing --record`` (12
+minutes; 5,335.0 um2 and 999,245 um, against route 12's 5,462.4 um2 and
+1,013,280 um), and the two rows of ``signoff/pending`` were taken out.
+
+Release run
+-----------
+
+``make SIGNOFF_CORES=12 SIGNOFF_ARGS=--release signoff`` in the rebuild's
+folder at commit 18242f9 (2 hours 15 minutes) gave SIGNOFF PASS for the
+partition (29 passed) and the top (30 passed), and every own check passed.
+The top's hold in shift mode at FF is now +10.5 ps at ``scan_in[119]``,
+which the fifth round had read at +11.9 ps; setup is +25.7 ps at SS
+(``u_distributor/state[1]`` to ``u_grouping/best_cost[13]``). The figures,
+own checks and hand-off views are in ``release-1.0.rst``.

@@ -50,6 +50,9 @@ top route 14                        bb1fd47   routed      -27.5     -400.3    -3
 top route 14 repaired               bb1fd47   routed      -37.9     -273.7    +8.1      0         0      not read
 top route 14 repaired, round 2      bb1fd47   routed      +19.7     0         +0.1      0         0      not read
 top route 14 repaired, round 4      770bdf0   sign-off    +19.7     0         -1.8      0         0      5,334
+top route 14 repaired, round 3      26077ea   routed      +25.7     0         +11.9     0         0      not read
+partition route 5, rebuild 1, rel.  18242f9   sign-off    +2.8      0         +9.1      0         0      12,077
+top route 14 repaired, round 5      18242f9   sign-off    +25.7     0         +10.5     0         0      5,335
 ==================================  ========  ==========  ========  ========  ========  ========  =====  ==========
 
 Placement runs marked "(older)" were made on the way to commit 3b51a13 with
@@ -87,7 +90,8 @@ rebuild's partition placement and top synthesis, and the run on commit
 beside the top's detailed route on 12 threads, and the run on commit 3b3e560
 in 20 minutes beside the top's repair rounds and the partition's release
 sign-off run, and the run on commit b25d136 in 24 minutes beside a repair
-round's detailed route and flat timing. The rows marked "routed"
+round's detailed route and flat timing. The run on commit 18242f9 passed in 17 minutes
+beside the partition's release sign-off run on 12 cores. The rows marked "routed"
 are the sign-off command's timing, electrical and clock groups alone
 (``--only timing,electrical,clocks``, with ``routing`` for round 2) on the
 final database, not a full sign-off run. The hold of top route 12 repaired is in shift mode; in function
@@ -114,5 +118,6 @@ Records:
 - top route 12, second and third repair rounds, the abstracts' obstructions over the outline's height: ``top-eco-12-rounds.rst``
 - top route 12, fourth repair round, the partition views at the top's data slew, SIGNOFF PASS: ``top-eco-12-round4.rst``
 - rebuild 1, both levels from a clean clone (the partition identical to route 5 repaired, SIGNOFF PASS with the release bars; the top's route 13 stopped after its global route; route 14, placed without the routability pass, failed its release run on one shift-mode hold path, -1.8 ps, and the record check): ``rebuild-1.rst``
+- release 1.0, both levels' release sign-off runs on rebuild 1 at commit 18242f9 (SIGNOFF PASS at both levels), own checks and hand-off views: ``release-1.0.rst``
 
 Pictures are in ``images/`` and short report excerpts in ``excerpts/``.
