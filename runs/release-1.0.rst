@@ -88,7 +88,8 @@ The top (``build/signoff/kwle``, 71 minutes on 12 cores)::
   SIGNOFF PASS kwle: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Every check line of both runs, with the setup, hold and IR items, is in
-``excerpts/release-1.0-signoff.txt``.
+``excerpts/release-1.0-signoff.txt``. The worst paths of both levels and of
+flat timing are in ``excerpts/release-1.0-worst-paths.txt``.
 
 ============================  ====================  ====================
 Figure                        Partition             Top
