@@ -91,7 +91,8 @@ beside the top's detailed route on 12 threads, and the run on commit 3b3e560
 in 20 minutes beside the top's repair rounds and the partition's release
 sign-off run, and the run on commit b25d136 in 24 minutes beside a repair
 round's detailed route and flat timing. The run on commit 18242f9 passed in 17 minutes
-beside the partition's release sign-off run on 12 cores. The rows marked "routed"
+beside the partition's release sign-off run on 12 cores. The run on commit 7357489
+passed in 14 minutes alone. The rows marked "routed"
 are the sign-off command's timing, electrical and clock groups alone
 (``--only timing,electrical,clocks``, with ``routing`` for round 2) on the
 final database, not a full sign-off run. The hold of top route 12 repaired is in shift mode; in function
