@@ -14,6 +14,14 @@ ci:
 
 ci-side-by-side: ci-flow ci-function-partition ci-model
 
+# ECO 1: the top bench on the patched copy of the RTL and bench (eco.mk), beside the others. Its runs
+# take about a minute; coverage and mutants on the copy stay with the ECO's own runs.
+.PHONY: ci-eco1-bench
+ci-side-by-side: ci-eco1-bench
+
+ci-eco1-bench: eco1-source
+	signoff run signoff/kwle_eco1.toml --only design,bench --out $(CI)/eco1-bench
+
 # Under a parallel make, ORFS synthesis runs two Yosys jobs that write one memory report, so each
 # synthesis is made by a serial make.
 ci-flow:

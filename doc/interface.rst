@@ -333,7 +333,7 @@ read-only register is answered OKAY and has no effect.
      - ``STATUS``
      - RO
      - 0
-     - bit 0 core in reset, bit 1 commit pending, bits 15:8 ``dropped``, bits 31:16 search results sent
+     - bit 0 core in reset, bit 1 commit pending, bits 15:8 ``dropped`` (wraps in release 1.0, holds at 255 from ECO 1; below), bits 31:16 search results sent
    * - 0x014
      - ``PARAMETERS``
      - RO
@@ -351,8 +351,10 @@ After a core reset the core asks for the committed values again and holds
 
 The ``STATUS`` counts are copied from the core domain as a snapshot under a
 toggle handshake and lag the core by about 5 ``fab_clk`` cycles. They read 0
-while the core is in reset. ``dropped`` and the search result count wrap at
-their width.
+while the core is in reset. The search result count wraps at its width.
+``dropped`` counts packets dropped since the core's reset. In release 1.0 it
+wraps at 256, so 256 dropped packets read as 0. From ECO 1 it holds at 255,
+which means 255 or more.
 
 Through-bus
 -----------
