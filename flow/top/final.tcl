@@ -2,8 +2,6 @@ source flow/common/libraries.tcl
 read_liberty -corner slow $::env(PARTITION_ABSTRACT)/kwle_partition_SS.lib
 read_liberty -corner fast $::env(PARTITION_ABSTRACT)/kwle_partition_FF.lib
 read_db $::env(INPUT)
-set reports $::env(REPORTS)
-file mkdir $reports
 
 # partition master
 # The routed partition's abstract, unless the repair stage already took it (flow/top/partition_master.tcl).
@@ -19,26 +17,12 @@ filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FI
 check_placement
 global_connect
 
-# The database and DEF are written ahead of extraction, which drops the router's patches.
+# outputs
+# Timing and clock balance are reported on the sign-off extraction of this database
+# (flow/top/final_report.tcl). The timer of this stage never read its own extract_parasitics, so it had
+# timed pin loads alone, and that extraction drops the router's patches from a database written after it.
 set output $::env(OUTPUT)
 write_db $output
 write_def [file rootname $output].def
 write_verilog [file rootname $output].v
-
-# timing on extracted parasitics
-set ::clock_tree_built 1
-read_sdc constraints/kwle.sdc
-set_propagated_clock [all_clocks]
-source flow/top/clock_report.tcl
-extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-report_clock_balance $reports/final_balance.rpt
-report_clock_skew -digits 1 > $reports/final_skew.rpt
-report_worst_slack -max -digits 1 > $reports/final_wns.rpt
-report_worst_slack -min -digits 1 > $reports/final_hold.rpt
-report_tns -digits 1 > $reports/final_tns.rpt
-report_clock_slack $reports/final_clocks.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.rpt
-foreach report {final_wns final_tns final_hold final_clocks final_skew final_balance} {
-  puts [string trim [read [open $reports/$report.rpt]]]
-}
 report_design_area

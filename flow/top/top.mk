@@ -149,8 +149,8 @@ $(eval $(call top_eco_round,eco3,eco4,$(TOP_ECO4_EDITS)))
 # once more what that still shows; it writes its database as it came when nothing is left.
 $(eval $(call top_eco_round,eco4,eco5,))
 
-$(eval $(call top_stage,$(TOP)/final.odb,$(TOP)/eco5.odb,flow/top/final.tcl,flow/top/clock_report.tcl \
-  flow/top/partition_master.tcl $(TOP_SDC) $(PARTITION_VIEW_FILES),$(PARTITION_VIEWS)))
+$(eval $(call top_stage,$(TOP)/final.odb,$(TOP)/eco5.odb,flow/top/final.tcl,flow/top/partition_master.tcl \
+  $(PARTITION_VIEW_FILES),$(PARTITION_VIEWS)))
 
 # top GDS
 # KLayout reads the DEF with the LEFs named in its technology file, relative to the DEF's folder, so a copy of the
@@ -170,6 +170,26 @@ $(TOP)/final.gds: $(TOP)/final.odb $(TOP)/klayout.lyt $(wildcard $(PARTITION_GDS
 	GDS_ALLOW_EMPTY='$(TOP_GDS_EMPTY)' klayout -zz -rd design_name=kwle -rd in_def=$(TOP)/final.def \
 	  -rd in_files="$(TOP_GDS_FILES)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(TOP)/klayout.lyt \
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP)/logs/gds.log; test $${PIPESTATUS[0]} -eq 0
+
+# timing and clock balance of the final database
+# They are read on the sign-off extraction of the final database, as the repair rounds read theirs. The
+# final stage's own timer had read no parasitics: it put the core_clk flops at a mean of 513.6 ps and
+# the through-bus groups at 308.7 ps (route 14 round 5), against 600.4 and 633.4 ps on the sign-off
+# extraction.
+# The balance report is written last, so a failed session leaves no report to count as made.
+.PHONY: report-top
+report-top: $(TOP)/reports/final_balance.rpt
+
+$(eval $(call content_stamp,$(TOP)/reports/final_balance.rpt,$(TOP)/final.odb flow/top/final_report.tcl \
+  flow/common/libraries.tcl $(TOP_SDC) $(PARTITION_VIEW_FILES)))
+$(TOP)/reports/final_balance.rpt: $(TOP)/reports/final_balance.rpt.inputs | $(TOP)/final.gds
+	@mkdir -p $(TOP)/logs
+	rm -f $@
+	signoff run signoff/kwle.toml --only parasitics -D odb=$(TOP)/final.odb --out $(TOP)/final-parasitics
+	$(TOP_STAGE_ENV) PARTITION_ABSTRACT=$(PARTITION_VIEWS) INPUT=$(TOP)/final.odb \
+	  SPEF_SLOW=$(TOP)/final-parasitics/parasitics/SS.spef SPEF_FAST=$(TOP)/final-parasitics/parasitics/FF.spef \
+	  $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/top/final_report.tcl \
+	  2>&1 | tee $(TOP)/logs/final_report.log; test $${PIPESTATUS[0]} -eq 0
 
 # supply feed points for the IR check, one bump grid over the M9 straps of the built mesh
 # The sign-off configuration of the top includes the committed copy, which this target writes again
