@@ -50,7 +50,8 @@ foreach flavour {LVT RVT SLVT} {
   read_liberty $kit/lib/NLDM/asap7sc7p5t_SEQ_${flavour}_${code}_nldm_220123.lib
   read_liberty $kit/lib/NLDM/asap7sc7p5t_SIMPLE_${flavour}_${code}_nldm_211120.lib.gz
 }
-foreach memory {fakeregfile_64x64 fakeram7_256x32} {
+set memories {fakeregfile_64x64 fakeram7_256x32}
+foreach memory $memories {
   read_liberty $kit/lib/NLDM/$memory.lib
 }
 
@@ -116,6 +117,9 @@ set annotation [sta::redirect_string_end]
 set report [open $output/annotation.rpt w]
 puts $report $annotation
 close $report
+if {[regexp -all {Found \d+} $annotation] != 2} {
+  fail "cannot read the annotation report, see $output/annotation.rpt"
+}
 
 # Drivers of nets without a load (unused RTL outputs, unread ports) have no parasitics and time nothing.
 # The report indents each driver by one space and the loads that a partial network misses by two.
@@ -144,7 +148,31 @@ if {$missing > $allowed_unannotated} {
 # session and refuse a second mode's input delays, so each mode takes a session of its own.
 set ::SIGNOFF_MODE $mode
 set ::clock_tree_built 1
-if {[catch {read_sdc $sdc} message]} {
+
+# The SDC refers each clock's port delays to the register clock pin nearest the mean arrival of that clock's
+# registers, picked while it is read. The top's sign-off holds each partition as a macro, which the mean leaves
+# out. Here the partitions' flops would join it and move the pick later (core_clk's mean from 600.4 to 686.1 ps
+# at SS on release 1.0), so the register search offers only the top's own registers while the SDC is read.
+rename ::sta::all_registers ::sta::all_registers_flat
+proc ::sta::all_registers {args} {
+  set found [all_registers_flat {*}$args]
+  if {"-clock_pins" ni $args} {
+    return $found
+  }
+  set top [top_instance]
+  lmap pin $found {
+    set instance [$pin instance]
+    if {[$instance parent] ne $top || [[$instance liberty_cell] name] in $::memories} continue
+    set pin
+  }
+}
+set failed [catch {read_sdc $sdc} message]
+if {!$failed} {
+  set own_means [lmap clock [all_clocks] {mean_clock_arrival $clock}]
+}
+rename ::sta::all_registers {}
+rename ::sta::all_registers_flat ::sta::all_registers
+if {$failed} {
   fail "$sdc in mode $mode: $message"
 }
 foreach clock [all_clocks] {
@@ -156,28 +184,73 @@ sta::set_analysis_type_cmd on_chip_variation
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
 
-# port paths, reported and not judged
-# The SDC's port delays count from the register clock pin nearest the mean arrival of the clock's
-# registers. In the flat session those include the partitions' flops (99,896 on core_clk, mean 637.3 ps
-# at SS on route 12 repaired), while the top's own timing counts from its 518 port registers (807.7 ps),
-# so the port budgets read up to 170 ps off here. The top's sign-off judges them on its own netlist.
+# reference pins
+sta::worst_slack -max
+foreach clock [all_clocks] own_mean $own_means {
+  set name [get_name $clock]
+  set picked [array names ::clock_arrival::chosen $name,*]
+  if {[llength $picked] != 1} {
+    fail "the SDC picked [llength $picked] reference pins for $name"
+  }
+  set pin $::clock_arrival::chosen([lindex $picked 0])
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $arrivals $name]} {
+    fail "$name does not reach its reference pin [get_full_name $pin]"
+  }
+  set arrival [sta::time_sta_ui [lindex [dict get $arrivals $name] 1]]
+  puts [format "%-5s %-5s reference %-8s %s at %.1f ps, mean of the top's registers %.1f ps, of all %.1f ps" $mode $corner \
+    $name [get_full_name $pin] $arrival $own_mean [mean_clock_arrival $clock]]
+}
+
+# Returns the worst slack of the paths, and lists each endpoint's worst in the table.
+proc judge {table check side args} {
+  set ends [sta::find_timing_paths -path_delay $side -group_path_count 10000000 {*}$args]
+  set worst ""
+  foreach end $ends {
+    set slack [sta::time_sta_ui [$end slack]]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+    puts $table [format "%s\t%.2f\t%s\t%s" $check $slack [get_full_name [get_property $end startpoint]] \
+      [get_full_name [$end pin]]]
+  }
+  return $worst
+}
+
+# port paths
+# A scan port path that enters or leaves a partition reads up to 17 ps less hold at FF (33 ps at SS) here
+# than in the top's sign-off on release 1.0, because the partition's Liberty view takes its arcs without
+# the derate. Paths within the top read the same to 0.1 ps.
+set table [open $output/ports.tsv w]
+set failures 0
 foreach {check side} {setup max hold min} {
   report_checks -path_delay $side -from [all_inputs -no_clocks] -group_path_count 5 -fields {slew cap fanout} -digits 1 \
     > $output/${check}_inputs.rpt
   report_checks -path_delay $side -to [all_outputs] -group_path_count 5 -fields {slew cap fanout} -digits 1 \
     > $output/${check}_outputs.rpt
-  puts [format "%-5s %-5s %-5s ports incl.  %8.1f ps  reported, port paths judged by the top's sign-off" $mode $corner \
-    $check [sta::worst_slack -$side]]
+  foreach kind {inputs outputs} filter [list [list -from [all_inputs -no_clocks]] [list -to [all_outputs]]] {
+    set slack [judge $table "$check $kind" $side {*}$filter]
+    if {$slack eq ""} {
+      close $table
+      fail "no $check path found on the $kind in mode $mode at the $corner corner"
+    }
+    puts [format "%-5s %-5s %-5s %-9s worst slack %8.1f ps  %s" $mode $corner $check $kind $slack \
+      [expr {$slack < 0 ? "FAIL" : "pass"}]]
+    if {$slack < 0} {
+      incr failures
+    }
+  }
 }
+close $table
 
-# worst setup and hold between registers and macros, across the partition boundary included
+# between registers and macros, across the partition boundary included
 set_false_path -from [all_inputs -no_clocks]
 set_false_path -to [all_outputs]
-set failures 0
 foreach {check side} {setup max hold min} {
   report_checks -path_delay $side -group_path_count 5 -fields {slew cap fanout} -digits 1 > $output/$check.rpt
   set slack [sta::worst_slack -$side]
-  puts [format "%-5s %-5s %-5s worst slack %8.1f ps  %s" $mode $corner $check $slack [expr {$slack < 0 ? "FAIL" : "pass"}]]
+  puts [format "%-5s %-5s %-5s %-9s worst slack %8.1f ps  %s" $mode $corner $check internal $slack \
+    [expr {$slack < 0 ? "FAIL" : "pass"}]]
   if {$slack < 0} {
     incr failures
   }
