@@ -1,7 +1,8 @@
 set kit $::env(KIT)
 
-# kit cells and the memories' typical views at one corner (SS, TT or FF)
-proc read_corner_liberty {corner} {
+# kit cells and the memories' typical views at one corner (SS, TT or FF), with the partition's model of
+# the mode (func or shift) where a top is read
+proc read_corner_liberty {corner {mode func}} {
   global kit
   source $kit/liberty_suppressions.tcl
   foreach flavour {LVT RVT SLVT} {
@@ -15,7 +16,7 @@ proc read_corner_liberty {corner} {
     read_liberty $kit/lib/NLDM/$memory.lib
   }
   if {[info exists ::env(PARTITION_VIEWS)]} {
-    set view $::env(PARTITION_VIEWS)/kwle_partition_$corner.lib
+    set view $::env(PARTITION_VIEWS)/kwle_partition[expr {$mode eq "shift" ? "_shift" : ""}]_$corner.lib
     if {![file readable $view]} {
       error "handoff: no partition view $view"
     }

@@ -3,15 +3,22 @@ source flow/handoff/common.tcl
 set corner $::env(CORNER)
 set design $::env(DESIGN)
 set output $::env(OUTPUT)
+set mode func
+if {[info exists ::env(MODE)]} {
+  set mode $::env(MODE)
+}
 file mkdir $output
-read_corner_liberty $corner
+read_corner_liberty $corner $mode
 read_db $::env(INPUT)
 plain_names
 
 # parasitics of the routed wires
-# ASAP7 has one extraction rule set, so each corner's file holds the same extraction.
+# ASAP7 has one extraction rule set, so each corner's file holds the same extraction. A shift model reads
+# the file of the corner's function session.
 set spef $output/${design}_$corner.spef
-write_extraction $spef
+if {$mode ne "shift"} {
+  write_extraction $spef
+}
 read_extraction $spef
 
 if {![info exists ::env(MODEL_SDC)]} {
@@ -19,14 +26,15 @@ if {![info exists ::env(MODEL_SDC)]} {
   exit
 }
 
-# timing model in function mode
+# timing model of the mode
 # write_timing_model adds the driving cell to every arc, which the chip would take as margin, so the
 # model reads a copy of the SDC without set_driving_cell.
+set name [expr {$mode eq "shift" ? "${design}_shift_$corner" : "${design}_$corner"}]
 set work $::env(WORK)
 file mkdir $work
 set source [open $::env(MODEL_SDC)]
-set model_sdc $work/${design}_${corner}_model.sdc
-set driver_sdc $work/${design}_${corner}_driver.sdc
+set model_sdc $work/${name}_model.sdc
+set driver_sdc $work/${name}_driver.sdc
 set copy [open $model_sdc w]
 set driver [open $driver_sdc w]
 while {[gets $source line] >= 0} {
@@ -39,13 +47,74 @@ while {[gets $source line] >= 0} {
 close $source
 close $copy
 close $driver
-set ::env(SIGNOFF_MODE) func
+set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
 read_sdc $model_sdc
 set_propagated_clock [all_clocks]
 
-set view $output/${design}_$corner.lib
-write_timing_model -library_name ${design}_$corner -cell_name $design $view
+# port slew limits
+# The partition's function model takes its setup arcs at a slew limit on each data port and carries the
+# limit. The shift model reads the limits from the corner's function model and does the same, so that
+# both models ask the top for one slew.
+set limits {}
+if {$mode eq "shift"} {
+  set function_view $output/${design}_$corner.lib
+  if {![file readable $function_view]} {
+    error "handoff: no function model $function_view for the shift model to follow"
+  }
+  set file [open $function_view]
+  foreach {-> pin limit} [regexp -all -inline {pin\("([^"]+)"\) \{\n *direction : input;\n *max_transition : ([0-9.]+);} \
+    [read $file]] {
+    dict set limits $pin $limit
+  }
+  close $file
+  set slewed 0
+  foreach port [all_inputs -no_clocks] {
+    if {[dict exists $limits [get_full_name $port]]} {
+      set_input_transition -max [dict get $limits [get_full_name $port]] $port
+      incr slewed
+    }
+  }
+  if {$slewed != [dict size $limits]} {
+    error "handoff: $slewed ports take the [dict size $limits] slew limits of $function_view"
+  }
+}
+
+set view $output/$name.lib
+write_timing_model -library_name $name -cell_name $design $view
+
+if {[dict size $limits]} {
+  set file [open $view]
+  set text [read $file]
+  close $file
+  set result ""
+  set at 0
+  set limited 0
+  foreach {whole pin indent} [regexp -all -inline -indices {pin\("([^"]+)"\) \{\n( *)direction : input;\n} $text] {
+    lassign $whole start end
+    set pin [string range $text {*}$pin]
+    if {![dict exists $limits $pin]} continue
+    append result [string range $text $at $end]
+    append result "[string range $text {*}$indent]max_transition : [dict get $limits $pin];\n"
+    set at [expr {$end + 1}]
+    incr limited
+  }
+  append result [string range $text $at end]
+  if {$limited != [dict size $limits]} {
+    error "handoff: $limited input pins of $view limited, against [dict size $limits] in $function_view"
+  }
+  set file [open $view w]
+  puts -nonewline $file $result
+  close $file
+  puts "handoff: $limited ports limited as in $function_view"
+}
+
+# A partition holds no partition, so its model keeps the clock tree paths that write_timing_model gives,
+# as its function model does.
+if {![info exists ::env(PARTITION_VIEWS)]} {
+  puts "handoff: $design $corner $mode model"
+  exit
+}
 
 # clock tree paths
 # write_timing_model picks its sinks with the partitions' insertion delay counted but writes only the
@@ -97,6 +166,10 @@ set file [open $view w]
 puts -nonewline $file [join $patched \n]
 close $file
 puts "handoff: clock tree paths without the derate: $latency"
+if {$mode eq "shift"} {
+  puts "handoff: $design $corner shift model"
+  exit
+}
 
 # latency of the trees at this corner, without the derate and with the port driver back
 # Partition pins are reported on their own: the partition's flops follow them by its insertion delay.

@@ -95,8 +95,9 @@ def liberty(arguments):
     design, _, _, pins = read_pins(arguments.pins)
     with open(arguments.lib) as file:
         text = file.read()
-    if not re.match(rf"library \({re.escape(design)}_{arguments.corner}\)", text):
-        fail(f"{arguments.lib} is not the library {design}_{arguments.corner}")
+    library = f"{design}_shift_{arguments.corner}" if arguments.mode == "shift" else f"{design}_{arguments.corner}"
+    if not re.match(rf"library \({re.escape(library)}\)", text):
+        fail(f"{arguments.lib} is not the library {library}")
     if not re.search(rf'cell ?\("?{re.escape(design)}"?\)', text):
         fail(f"{arguments.lib} has no cell {design}")
     named = set(re.findall(r'\b(?:pin|bus) ?\("?([^")]+)"?\)', text))
@@ -119,6 +120,24 @@ def liberty(arguments):
                  f"above its max of {paths['max']:.1f} ps")
         delays.append(f"{clock} {paths['min']:.1f} to {paths['max']:.1f} ps")
     print(f"handoff: {arguments.lib}, {arcs} arcs, insertion delay {', '.join(delays)}")
+
+
+# The pin file's first line names the database that it was read from, so only the design, the die and
+# the pins are compared.
+def same_pins(arguments):
+    design, width, height, pins = read_pins(arguments.pins)
+    reference = read_pins(arguments.reference)
+    if (design, width, height) != reference[:3]:
+        fail(f"{arguments.pins} is {design} on a {width} x {height} um die, {arguments.reference} "
+             f"{reference[0]} on {reference[1]} x {reference[2]} um")
+    differ = [index for index, (pin, old) in enumerate(zip(pins, reference[3])) if pin != old]
+    if differ or len(pins) != len(reference[3]):
+        first = differ[0] if differ else min(len(pins), len(reference[3]))
+        found = " ".join(pins[first]) if first < len(pins) else "no pin"
+        expected = " ".join(reference[3][first]) if first < len(reference[3]) else "no pin"
+        fail(f"pin order of {arguments.pins} differs from {arguments.reference} in {len(differ)} of "
+             f"{len(reference[3])} pins, first at pin {first + 1}: '{found}' against '{expected}'")
+    print(f"handoff: pin order unchanged, {len(pins)} pins of {design} in {arguments.pins} as in {arguments.reference}")
 
 
 def gds(arguments):
@@ -171,6 +190,7 @@ def summary(layout, cell):
 
 CONTENTS = [
     (r"\.lef$", "abstract LEF"),
+    (r"_shift_(SS|TT|FF)\.lib$", "Liberty timing model, shift mode, {0}"),
     (r"_(SS|TT|FF)\.lib$", "Liberty timing model, {0}"),
     (r"_(SS|TT|FF)\.spef$", "parasitics, {0} (one rule set for all corners)"),
     (r"_(func|shift)\.sdc$", "constraints, mode {0}, resolved"),
@@ -199,10 +219,13 @@ def manifest(arguments):
                      + " ".join(line[3:] for line in changed))
     for level, folder in (("partition", arguments.partition), ("top", arguments.top)):
         lines.append(f"{level} run {folder}, final.odb sha256 {sha256(os.path.join(folder, 'final.odb'))}")
+    ecos = dict(eco.split("=") for eco in arguments.eco)
+    for level, database in ecos.items():
+        lines.append(f"{level} database {database}, sha256 {sha256(database)}")
     lines.append("")
 
     rows = []
-    for level in ("partition", "top"):
+    for level in ("partition", "top", *ecos):
         folder = os.path.join(arguments.handoff, level)
         for name in sorted(os.listdir(folder)):
             path = os.path.join(folder, name)
@@ -239,7 +262,12 @@ command.add_argument("--lib", required=True)
 command.add_argument("--pins", required=True)
 command.add_argument("--corner", required=True)
 command.add_argument("--clocks", required=True)
+command.add_argument("--mode", choices=("func", "shift"), default="func")
 command.set_defaults(run=liberty)
+command = commands.add_parser("same-pins")
+command.add_argument("--pins", required=True)
+command.add_argument("--reference", required=True)
+command.set_defaults(run=same_pins)
 command = commands.add_parser("gds")
 command.add_argument("--gds", required=True)
 command.add_argument("--pins", required=True)
@@ -249,6 +277,7 @@ command = commands.add_parser("manifest")
 command.add_argument("--handoff", required=True)
 command.add_argument("--partition", required=True)
 command.add_argument("--top", required=True)
+command.add_argument("--eco", action="append", default=[], help="NAME=ODB of an ECO top written in the folder NAME")
 command.set_defaults(run=manifest)
 arguments = parser.parse_args()
 arguments.run(arguments)
