@@ -194,3 +194,4 @@ include flow/top/top.mk
 include ci.mk
 include signoff.mk
 include handoff.mk
+include eco.mk
