@@ -191,7 +191,7 @@ $(PARTITION_VIEWS)/kwle_partition.lef: $(PARTITION_VIEWS)/kwle_partition.lef.inp
 	for corner in $(VIEW_CORNERS); do grep -q "views: $$corner model" $(PARTITION_VIEWS)/views_$$corner.log || status=1; done; \
 	test $$status -eq 0 && test -s $(PARTITION_VIEWS)/kwle_partition_SS.lib && test -s $(PARTITION_VIEWS)/kwle_partition_FF.lib
 include flow/top/top.mk
+include eco.mk
 include ci.mk
 include signoff.mk
 include handoff.mk
-include eco.mk
