@@ -226,8 +226,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Each new cell goes to the mean place of the cells that it connects to, the new ones among them taken
-# where the pass before put them. Three passes start from the changed registers' center.
+# Every new cell starts at the changed registers' center, where release 1.0's placer had put the old
+# cone. The registers stand 240 um east of the distributor's state registers, beside the control
+# crossing. A development run that placed each new cell at the mean place of its connections split the
+# cone between the two, and the feedback path from dropped[0] to dropped[6] crossed that distance twice
+# (-5.2 ps at SS in its sign-off run, +123 ps estimated here). The inputs' long nets are buffered by the
+# electrical repair below.
 set x_sum 0
 set y_sum 0
 foreach inst $registers {
@@ -236,37 +240,8 @@ foreach inst $registers {
   incr y_sum $y
 }
 set center [list [expr {$x_sum / [llength $registers]}] [expr {$y_sum / [llength $registers]}]]
-set places [dict create]
 foreach inst $new_cells {
-  dict set places [$inst getName] $center
-}
-for {set pass 0} {$pass < 3} {incr pass} {
-  foreach inst $new_cells {
-    set xs {}
-    set ys {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-      foreach other [$net getITerms] {
-        set other_inst [$other getInst]
-        if {$other_inst eq $inst || [[$other_inst getMaster] isBlock]} continue
-        if {[dict exists $places [$other_inst getName]]} {
-          lassign [dict get $places [$other_inst getName]] x y
-        } else {
-          lassign [$other_inst getLocation] x y
-        }
-        lappend xs $x
-        lappend ys $y
-      }
-    }
-    if {[llength $xs]} {
-      dict set places [$inst getName] [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
-        [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
-    }
-  }
-}
-foreach inst $new_cells {
-  $inst setLocation {*}[dict get $places [$inst getName]]
+  $inst setLocation {*}$center
   $inst setPlacementStatus PLACED
 }
 detailed_placement
@@ -295,7 +270,9 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 30 -sequence sizeup,swap,buffer,vt_swap
+# The margin covers the estimate of the new nets: in the development run their long wires read up to 1.5
+# times the estimated capacitance in the sign-off extraction.
+repair_timing -setup -setup_margin 60 -sequence sizeup,swap,buffer,vt_swap
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 5
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
