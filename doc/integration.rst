@@ -22,13 +22,22 @@ Hand-off views
 --------------
 
 ``make handoff PARTITION=<run> TOP=<run> HANDOFF=<folder>`` writes the views
-below into ``<folder>/partition`` and ``<folder>/top``, checks each of them and
+below into ``<folder>/partition`` and ``<folder>/top``, and those of ECO 1's
+top into ``<folder>/eco1`` (see *ECO 1's top*). It checks each of them and
 lists them in ``<folder>/MANIFEST`` with their SHA-256, the commit, the files
-of the checkout that differ from it, and the run folders and hashes of the two
+of the checkout that differ from it, and the run folders and hashes of the
 databases. A failing step stops the target. The current views were made from
 ``build/partition`` (partition route 5 repaired) and ``build/top`` (top route
 14, fifth round) of rebuild 1 at commit 18242f9, and every check of the target
-passed (25 files).
+passed (25 files). The shift models and ECO 1's views were added to the
+target afterwards. It was run with them once, at commit 78f80e2 with the
+hand-off scripts changed, into ``build/handoff-dev`` from the same two
+databases, with release 1.0's top standing in for ECO 1's. Every check passed
+(44 files), the 25 views of the release run came out the same byte for byte
+apart from the date line of each SPEF, and the run took 24 minutes on 3
+threads. A second run at commit 7163564 read ECO 1's first development
+database (which is not signed off) and passed too, with ``pin order
+unchanged`` for its 1,957 pins, in 28 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -46,6 +55,11 @@ passed (25 files).
        free, so that the shift paths are in the model
      - ``kwle_SS.lib``, ``_TT.lib``, ``_FF.lib``, function mode, read with the
        partition's views of the same corner
+   * - Liberty shift model
+     - ``kwle_partition_shift_SS.lib``, ``_shift_FF.lib``, ``scan_en`` held
+       high
+     - ``kwle_shift_SS.lib``, ``_shift_FF.lib``, read with the partition's
+       shift models of the same corner
    * - netlist
      - ``kwle_partition.v``
      - ``kwle.v``, the partitions as instances of ``kwle_partition``
@@ -91,6 +105,71 @@ The clock tree paths of the top's models are written again from the clock
 latency report, without the derate. When the earliest or latest sink of a clock
 lies inside a partition, ``write_timing_model`` writes only the latency to the
 partition's clock pin, which can put the min above the max.
+
+The shift models are written in the same way from the ``shift`` constraints,
+one corner a session, on the SPEF of the corner's function session. Shift is
+timed for setup at SS and for hold at FF, so no TT shift model is written.
+``scan_en`` is held high and has no arc. The partition's shift model takes its setup checks at the slew limits of its
+function model of the same corner and carries the same limits. Each shift
+model is read back in OpenSTA, and the target stops unless every ``scan_in``
+pin has a setup and a hold check against one clock and every ``scan_out`` pin
+a clock-to-output arc from one clock.
+
+.. list-table:: Shift models (hand-off run into ``build/handoff-dev``)
+   :header-rows: 1
+
+   * - Model
+     - Setup checks
+     - Hold checks
+     - Clock-to-output arcs
+     - Scan chains by clock
+     - ``core_clk`` tree paths, min to max
+   * - ``kwle_partition_shift_SS.lib``
+     - 63
+     - 63
+     - 61
+     - 24 ``core_clk``
+     - 301.7 to 361.7 ps
+   * - ``kwle_partition_shift_FF.lib``
+     - 63
+     - 63
+     - 61
+     - 24 ``core_clk``
+     - 178.6 to 210.9 ps
+   * - ``kwle_shift_SS.lib``
+     - 1,020
+     - 1,018
+     - 888
+     - 198 ``core_clk``, 9 ``xb_clk``, 1 ``fab_clk``
+     - 568.0 to 720.5 ps
+   * - ``kwle_shift_FF.lib``
+     - 1,020
+     - 1,018
+     - 888
+     - 198 ``core_clk``, 9 ``xb_clk``, 1 ``fab_clk``
+     - 334.4 to 463.6 ps
+
+The latest ``core_clk`` tree paths of the shift models lie below those of the
+function models (361.7 against 452.0 ps for the partition at SS, 720.5
+against 810.8 ps for the top). In ``shift`` the timer gives the register-file
+macros' clock pins, behind their clock gates, no rising edge, so the paths end
+at the flops. The cause in the timer was not analysed.
+
+ECO 1's top
+~~~~~~~~~~~
+
+ECO 1 changes the top's logic, so that ``STATUS.dropped`` holds at 255, and
+puts a delay cell ahead of the partition pin of eight scan inputs whose hold
+at FF lay under 30 ps at the top (``scan_in[6]``, ``[97]``, ``[98]``,
+``[101]``, ``[102]``, ``[104]``, ``[117]`` and ``[119]``). Its ports, pins,
+outline, clock tree and the places of release 1.0's cells are unchanged.
+``make handoff`` writes its top's views into ``<folder>/eco1`` with the names
+and checks of release 1.0's top, on the same partition views, from
+``ECO1_FINAL_ODB`` and ``ECO1_FINAL_GDS`` (by default ``build/eco1/final.odb``
+and ``build/eco1/final.gds``). The ECO must keep the top's pins, so the target
+compares ECO 1's pin order with release 1.0's, pin for pin by name, direction,
+layer, side and position, together with the design and the die. It stops at the
+first difference and prints ``pin order unchanged`` when they match.
 
 Outline and pins
 ----------------
@@ -407,6 +486,18 @@ ten ``core_clk`` cycles before and after each change, because the flow gives
 its buffer tree a multicycle path of ten core cycles. In ``func`` the scan
 ports carry no data and are not timed.
 
+The chip times scan shift in its own shift mode, with ``scan_en`` held high
+and every clock at 10,000 ps. Each ``kwle`` instance takes
+``kwle_shift_SS.lib`` in the setup session and ``kwle_shift_FF.lib`` in the
+hold session, one corner a session as for the function models, because with
+both loaded every model gets the slow delays and hold misses are hidden. The
+setup and hold checks of each ``scan_in`` pin and the clock-to-output arc of
+each ``scan_out`` pin refer to the clock of its chain in the table above, and
+the model's clock tree paths give the insertion delay behind that clock pin.
+The top's function models carry no scan arcs, since the scan ports are cut
+in ``func``. The block was signed off in ``shift`` with 3,000 ps of each scan
+port's period given to the outside (``kwle_shift.sdc``).
+
 The scan shift simulation passed on all 208 ports of top route 14 after its
 fifth repair round and on the 24 chains of partition route 5 repaired, with
 the ``scan_en`` stability check.
@@ -461,8 +552,12 @@ reported by a sign-off check.
    * - the top's repair stage reads 38 ps more hold than the sign-off run on
        the through-bus input ``xbw_wr_valid`` at FF, not analysed
      - ``runs/top-eco-12-round4.rst``
-   * - the top's Liberty models hold function mode only, so scan timing
-       comes from the shift SDC
+   * - the shift models' ``core_clk`` tree paths end at the flops, because
+       the timer gives the register-file macros no rising clock edge in
+       ``shift``, not analysed
+     - *Hand-off views*
+   * - ECO 1's views have been written only with release 1.0's top standing
+       in for ECO 1's database (see *ECO 1's top*)
      - none
    * - the memories have a typical view only (see *Estimates*)
      - specification

@@ -53,7 +53,15 @@ top route 14 repaired, round 4      770bdf0   sign-off    +19.7     0         -1
 top route 14 repaired, round 3      26077ea   routed      +25.7     0         +11.9     0         0      not read
 partition route 5, rebuild 1, rel.  18242f9   sign-off    +2.8      0         +9.1      0         0      12,077
 top route 14 repaired, round 5      18242f9   sign-off    +25.7     0         +10.5     0         0      5,335
+ECO 1, development 1                fb3176c   sign-off    -5.2      -5.2      +14.7     0         n/a    not read
+ECO 1, development 2                c2b6e7d   placement   +20.2     0         +14.4     not run   n/a    not read
 ==================================  ========  ==========  ========  ========  ========  ========  =====  ==========
+
+The ECO 1 rows are on release 1.0's top of rebuild 1. Development 1 is its
+sign-off run, killed before routing, drc, lvs and ir; development 2 is the ECO
+stage's own estimate after its repairs, on the sign-off extraction for the
+nets that it left alone; its detailed route was stopped with 55 violations
+(``eco-1.rst``).
 
 Placement runs marked "(older)" were made on the way to commit 3b51a13 with
 RTL or settings that the records describe, and clock tree runs 1 and 2 with
@@ -120,5 +128,7 @@ Records:
 - top route 12, fourth repair round, the partition views at the top's data slew, SIGNOFF PASS: ``top-eco-12-round4.rst``
 - rebuild 1, both levels from a clean clone (the partition identical to route 5 repaired, SIGNOFF PASS with the release bars; the top's route 13 stopped after its global route; route 14, placed without the routability pass, failed its release run on one shift-mode hold path, -1.8 ps, and the record check): ``rebuild-1.rst``
 - release 1.0, both levels' release sign-off runs on rebuild 1 at commit 18242f9 (SIGNOFF PASS at both levels), own checks and hand-off views: ``release-1.0.rst``
+- ECO 1 on release 1.0's top: the patch and its test, the cone, the ECO stage and the first development run's sign-off (one setup miss of 5.2 ps on the new cone, whose cells had been spread over 240 um; killed before routing, drc, lvs and ir): ``eco-1.rst``
+- release 1.1: the findings on release 1.0 (flat timing's port paths and its scan-input hold misses, the final stage's reports, scan models) and the state of its rebuild: ``release-1.1.rst``
 
 Pictures are in ``images/`` and short report excerpts in ``excerpts/``.

@@ -17,12 +17,29 @@ Release 1.0 is made (`runs/release-1.0.rst`). Both levels were built by
 off there by `make signoff SIGNOFF_ARGS=--release` at commit 18242f9:
 SIGNOFF PASS for the partition (route 5 repaired, 29 checks passed) and
 for the top (route 14 after five repair rounds, 30 checks passed), both
-with the release bars and `signoff/pending` empty, and the project's own
-checks passed on the same databases. `make handoff` wrote the hand-off
-views of both levels from them at the same commit. The rebuild folder was
-started empty at commit 867845e and brought forward by `git pull`, `make`
-redoing each stage whose inputs changed in content; one `make signoff`
-from a fresh clone at a single commit has not been run.
+with the release bars, and the project's own checks, as they then stood,
+passed on the same databases. `make handoff` wrote the hand-off views of both levels from them
+at the same commit. The rebuild folder was started empty at commit 867845e
+and brought forward by `git pull`.
+
+Release 1.1 is in progress (`runs/release-1.1.rst`). ECO 1 makes
+`STATUS.dropped` hold at 255 instead of wrapping at 256 (`runs/eco-1.rst`):
+a patch in `eco/` on a copy of the RTL and the top bench, resynthesized
+with release 1.0's settings, whose fan-in cone is copied into release 1.0's
+final top by a scripted stage (`make eco1`) and judged by its own
+configuration, `signoff/kwle_eco1.toml`. On rebuild 1's release databases
+the first development run of the ECO passed every sign-off check that ran,
+the frozen table among them (93 cells added, 30 removed, none moved), but
+missed setup by 5.2 ps on the new cone, whose cells had been spread between
+the distributor and the dropped registers. With the cone packed beside the
+registers instead, the second run's detailed route did not converge (55
+violations when it was stopped), so the new cells need room there.
+Flat timing now judges the port paths and finds two shift-mode hold misses
+on release 1.0's scan inputs at FF (-4.3 ps at `scan_in[119]`, listed in
+`signoff/pending`). ECO 1 puts delay cells ahead of those partition
+inputs; flat timing on ECO 1 has not been run. The single-commit rebuild of
+release 1.1 (`make SIGNOFF_ARGS=--release signoff` from a fresh clone) has
+not been started: it waits for ECO 1's sign-off and recorded figures.
 
 RTL freeze was declared at commit 63c916c. Since then the RTL has changed only
 in assertion code, so that each module's checks wait for its reset (commit
@@ -30,7 +47,7 @@ ec87075, for the top's gate-level runs); the synthesized cells are the same.
 
 ## Targets and measured results
 
-Every figure comes from the release run at commit 18242f9 on rebuild 1
+Every figure comes from the release 1.0 run at commit 18242f9 on rebuild 1
 (`runs/release-1.0.rst`): the sign-off runs of partition route 5 repaired
 and top route 14 after its fifth repair round (both SIGNOFF PASS with
 `--release`), and the project's own checks in the same `make signoff`,
@@ -42,9 +59,9 @@ from the same sign-off runs.
 |---|---|---|---|
 | core clock, partition | 943 ps, SS and FF | setup +2.8 ps (SS), hold +9.1 ps, both modes | partition route 5 repaired, signoff `slack` |
 | core clock, top | 943 ps | setup +25.7 ps (SS); hold +14.8 ps in function mode, +10.5 ps in shift mode (FF) | top route 14 round 5, signoff `slack` |
-| flat timing across the hierarchy | no negative slack between registers and macros | setup +2.8 ps (SS, inside a partition), hold +8.2 ps (FF), both modes; the port paths, which the top's sign-off judges, are reported only (`runs/release-1.0.rst`) | `make check-flat-timing`, top route 14 round 5 and partition route 5 repaired |
+| flat timing across the hierarchy | no negative slack between registers, macros and ports | release 1.0: between registers setup +2.8 ps (SS, inside a partition), hold +8.2 ps (FF), both modes; port paths **-4.3 ps** of hold at FF in shift mode (`scan_in[119]`, listed in `signoff/pending`), met elsewhere; ECO 1: not run yet | `make check-flat-timing` (port paths judged since commit c8cd2e5), top route 14 round 5 and partition route 5 repaired; `runs/release-1.1.rst` |
 | through-bus and fabric clocks, top | 1,000 ps, 2,500 ps | met at every corner | top route 14 round 5, signoff `slack` |
-| through-bus stage groups | within 30 ps of their mean | 14.9 ps (mean 308.7 ps) | top route 14 round 5, `final.log` of the final stage |
+| through-bus stage groups | within 30 ps of their mean | 16.7 ps at SS (mean 633.4 ps), 14.3 ps at FF | top route 14 round 5, `make report-top` on the sign-off extraction (the final stage's own report, without parasitics, had read 14.9 ps) |
 | tile time | at most 3,200 cycles | 2,503 | partition bench, `+test=workload` |
 | bin-update latency | at most 4 cycles | 4 | partition bench, `+test=latency` |
 | search rate | at least 640 pixels per 1,000 cycles | 795 | top bench, `+test=workload` |
@@ -66,20 +83,31 @@ routed databases and hand-off views, signed off with the release bars from
 rebuild 1; the project's own checks (utilization, SLVT share at both levels,
 channels, counts, the reduced kit, scan shift through the 24 partition
 chains and the top's 208 scan ports with the `scan_en` stability check, the
-four-state reset simulation, and flat timing across the hierarchy in both
-modes at both corners). `doc/integration.rst` takes its figures from the
-release run and the hand-off views.
+four-state reset simulation, flat timing across the hierarchy in both modes
+at both corners, and the through-bus stage groups on the sign-off
+extraction). ECO 1's patch, test, flow and configuration, and the shift-mode
+models of the hand-off. `doc/integration.rst` takes its figures from the
+release 1.0 run and the hand-off views.
 
 Open, none of them reported by a sign-off check:
 
-- One `make signoff` from a fresh clone at a single commit with an empty
-  `build/` has not been run; the release databases come from the rebuild
-  folder brought forward by `git pull` (`runs/release-1.0.rst`).
-- The mirroring step (`optimize_mirroring`) does not repeat exactly: in the
-  rebuild two cells of the partition's placement and two hold buffers of its
-  tree stage were mirrored the other way. The later detailed placements put
-  them back, so the partition's routed database was the same; a stage that
-  keeps such a difference would not repeat.
+- ECO 1 is not signed off: its first development database missed setup by
+  5.2 ps, and the second, with the cone packed beside the dropped
+  registers, did not finish its detailed route (`runs/eco-1.rst`); no figures
+  of `kwle_eco1` are recorded.
+- Release 1.1's single-commit rebuild (`runs/release-1.1.rst`) has not been
+  started, so release 1.1 is not signed off, and the comparison of its
+  databases with release 1.0's is still to be made.
+- Release 1.0's top misses hold in flat timing in shift mode at FF:
+  -4.3 ps at `scan_in[119]` and -1.4 ps at `scan_in[97]`, which its own
+  sign-off reads at +10.5 and +13.4 ps. The partition's Liberty view gives
+  each scan input one hold arc without the 5% derate of the delays inside
+  the partition. ECO 1 puts delay cells ahead of those inputs.
+- The mirroring step (`optimize_mirroring`) does not repeat exactly: in
+  rebuild 1 two cells of the partition's placement and two hold buffers of
+  its tree stage were mirrored the other way. The later detailed placements
+  put them back, so the partition's routed database was the same; a stage
+  that keeps such a difference would not repeat.
 - The repair stage's timing and the sign-off run's differ by a few ps on
   the port paths, since the port delays refer to a clock pin picked when
   the SDC is read: on route 14 the fifth round read +11.9 ps of hold at
@@ -90,13 +118,13 @@ Open, none of them reported by a sign-off check:
 - The partition's view still reads about 8 ps more setup slack than flat
   timing on the link into `u_partition_3` (route 12: +25.3 against
   +17.0 ps at `link_data[13]`); not analysed.
-- The final stage's own clock report reads the top's `core_clk` flops
-  lower than the sign-off run (a mean of 513.6 against 600.4 ps at SS);
-  not analysed.
-- The incremental detailed routes of the repair stages still walk the whole
-  die in their first iteration (about 25 of a top round's 43 minutes on 12
-  threads). A top round with nothing to repair, and 5 ps of setup and hold
-  in hand, skips its route.
+- In shift mode the timer gives the register-file macros' clock pins no
+  rising edge, so the shift models' latest `core_clk` tree paths end at the
+  flops; not analysed.
+- The incremental detailed routes of the repair stages and of ECO 1 still
+  walk the whole die in their first two passes (about 18 minutes each on 12
+  threads for the top). A top round with nothing to repair, and 5 ps of
+  setup and hold in hand, skips its route.
 
 ## Using the repository
 
@@ -112,10 +140,12 @@ which is the project's sign-off tool.
 | `make gds-partition` | the partition through scan stitching, clock tree, routing, fill and GDS |
 | `make eco-partition` | the repair on the partition's extracted routed database |
 | `make views-partition` | the partition's hand-off views |
-| `make handoff` | the hand-off views of both levels in `build/handoff` |
+| `make handoff` | the hand-off views of both levels and of ECO 1's top in `build/handoff` |
 | `make pin-tables` | the pin tables of both levels in `doc/` |
-| `make signoff` | both levels to GDS, the `signoff` command at both levels and the project's own checks (hours; `SIGNOFF_CORES=N` sets each sign-off run's cores, `SIGNOFF_ARGS=--release` judges the release bars) |
-| `make signoff-partition`, `make signoff-top`, `make own-checks` | the three parts of `make signoff`; `signoff-top` reads a partition run newer than the partition's GDS and runs one only when there is none |
+| `make signoff` | both levels of release 1.0 and ECO 1's top to GDS, the `signoff` command on all three and the project's own checks on release 1.0 and on ECO 1's top (hours; `SIGNOFF_CORES=N` sets each sign-off run's cores, `SIGNOFF_ARGS=--release` judges the release bars) |
+| `make signoff-partition`, `make signoff-top`, `make signoff-eco1`, `make own-checks`, `make own-checks-eco1` | the parts of `make signoff`; `signoff-top` and `signoff-eco1` read a partition run newer than the partition's GDS and run one only when there is none |
+| `make eco1` | ECO 1: the patched copy (`make eco1-source`), its synthesis (`make synth-eco1`), the cone, and the ECO stage on release 1.0's final top to GDS in `build/eco1` |
+| `make report-top` | timing and clock balance of the final top on its sign-off extraction, with the through-bus stage groups held to 30 ps |
 | `make place-top` | partition abstract, top synthesis, floorplan and placement |
 | `make gds-top` | the top through scan stitching, clock tree, routing, fill and GDS |
 | `make eco-top` | the first repair round on the top's extracted routed database; `make build/top/eco5.odb` runs all five rounds, each on the extraction of the one before |
@@ -137,6 +167,7 @@ top's about 18 GB.
 | `model/` | the bit-exact reference model and its checks |
 | `constraints/` | SDC for both levels and both modes |
 | `flow/` | synthesis configuration and the Tcl stages from floorplan to GDS and views |
+| `eco/` | ECO 1's patch on the RTL, the top bench and its run list, and the script that writes the patched copy; its flow is in `flow/eco/` |
 | `scripts/` | the project's own checks and table generators |
 | `signoff/` | sign-off configurations and the locked limits |
 | `doc/` | specification, interface specification, design review |
