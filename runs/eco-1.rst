@@ -155,9 +155,14 @@ its detailed route did not converge. The passes ended with 3,522, 505, 377,
 taking 34 minutes on one thread, and the run was stopped in the fifth. The
 legalizer had put all 91 new cells within 3 um of the registers' center, at
 full density among cells that were already there. The violations were not
-located one by one. The next step is to give the new cells room (padding, or
-a start spread over a window sized from their area) and run the stage
-again.
+located one by one. A third run, with the same stage and two sites of
+placement padding on each side of every new cell (one added line,
+``set_placement_padding``, not committed), spread them to 4.7 um from the
+center and followed the same course: 3,344, 474, 364 and 69 violations
+after four passes, and it was stopped there. So the cells' own pin density is
+not the whole cause. The first run, whose cells were spread over the 240 um,
+routed clean. The violations still need to be located in the congestion map
+before the next attempt.
 
 The scan-input delay cells work at the top: in that sign-off run the worst
 hold at FF in shift mode was +14.7 ps at ``g_branch[0].u_link_branch``, no
