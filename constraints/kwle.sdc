@@ -90,7 +90,7 @@ set_input_delay {*}$core_outside -min 0 $noc_inputs
 set_output_delay {*}$core_outside -max [expr {$shift ? 0.3 * $core_period : 420}] $noc_outputs
 set_output_delay {*}$core_outside -min 0 $noc_outputs
 
-# ahb-lite ports and the fabric reset, which is released synchronously to fab_clk
+# ahb-lite ports and the fabric reset
 set fab_outside [at_mean_arrival fab_clk]
 set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*]
   ahb_hmastlock ahb_hwdata[*] ahb_hready}]
@@ -101,6 +101,12 @@ set_output_delay {*}$fab_outside -max [expr {$shift ? 0.3 * $fab_period : 1000}]
 set_output_delay {*}$fab_outside -min 0 $ahb_outputs
 set_input_delay {*}$fab_outside -max [expr {0.3 * $fab_period}] [get_ports fab_rst_n]
 set_input_delay {*}$fab_outside -min 0 [get_ports fab_rst_n]
+# fab_rst_n is released synchronously to fab_clk but, as AHB HRESETn, may be asserted at any time. Its fall
+# only clears flops, and every flop that it leaves standing sees it through one register, so the fall keeps
+# just a bound on the wire. The crossing's unit bench samples the fall at random in every such flop.
+set_max_delay -ignore_clock_latency [expr {0.5 * $fab_period}] -fall_from [get_ports fab_rst_n]
+# an asserting edge has no hold relation to fab_clk
+set_false_path -hold -fall_from [get_ports fab_rst_n]
 
 # through-bus ports
 set xb_outside [at_mean_arrival xb_clk]

@@ -22,22 +22,16 @@ Hand-off views
 --------------
 
 ``make handoff PARTITION=<run> TOP=<run> HANDOFF=<folder>`` writes the views
-below into ``<folder>/partition`` and ``<folder>/top``, and those of ECO 1's
-top into ``<folder>/eco1`` (see *ECO 1's top*). It checks each of them and
+below into ``<folder>/partition`` and ``<folder>/top``. It checks each of them and
 lists them in ``<folder>/MANIFEST`` with their SHA-256, the commit, the files
 of the checkout that differ from it, and the run folders and hashes of the
 databases. A failing step stops the target. The current views were made from
 ``build/partition`` (partition route 5 repaired) and ``build/top`` (top route
 14, fifth round) of rebuild 1 at commit 18242f9, and every check of the target
-passed (25 files). The shift models and ECO 1's views were added to the
-target afterwards. It was run with them once, at commit 78f80e2 with the
-hand-off scripts changed, into ``build/handoff-dev`` from the same two
-databases, with release 1.0's top standing in for ECO 1's. Every check passed
-(44 files), the 25 views of the release run came out the same byte for byte
-apart from the date line of each SPEF, and the run took 24 minutes on 3
-threads. A second run at commit 7163564 read ECO 1's first development
-database (which is not signed off) and passed too, with ``pin order
-unchanged`` for its 1,957 pins, in 28 minutes.
+passed (25 files). The shift models were added to the target afterwards.
+It was run with them at commit 78f80e2 into ``build/handoff-dev`` from the
+same two databases. Every check passed, the 25 views of the release run came out the same byte for byte apart
+from the date line of each SPEF, and the run took 24 minutes on 3 threads.
 
 .. list-table::
    :header-rows: 1
@@ -155,22 +149,6 @@ against 810.8 ps for the top). In ``shift`` the timer gives the register-file
 macros' clock pins, behind their clock gates, no rising edge, so the paths end
 at the flops. The cause in the timer was not analysed.
 
-ECO 1's top
-~~~~~~~~~~~
-
-ECO 1 changes the top's logic, so that ``STATUS.dropped`` holds at 255, and
-puts a delay cell ahead of the partition pin of eight scan inputs whose hold
-at FF lay under 30 ps at the top (``scan_in[6]``, ``[97]``, ``[98]``,
-``[101]``, ``[102]``, ``[104]``, ``[117]`` and ``[119]``). Its ports, pins,
-outline, clock tree and the places of release 1.0's cells are unchanged.
-``make handoff`` writes its top's views into ``<folder>/eco1`` with the names
-and checks of release 1.0's top, on the same partition views, from
-``ECO1_FINAL_ODB`` and ``ECO1_FINAL_GDS`` (by default ``build/eco1/final.odb``
-and ``build/eco1/final.gds``). The ECO must keep the top's pins, so the target
-compares ECO 1's pin order with release 1.0's, pin for pin by name, direction,
-layer, side and position, together with the design and the die. It stops at the
-first difference and prints ``pin order unchanged`` when they match.
-
 Outline and pins
 ----------------
 
@@ -253,8 +231,12 @@ holds ``xbe_rd_data`` below and ``xbe_wr_data`` above its control pins.
 Clocks
 ------
 
-The three clocks are asynchronous to one another. In ``shift`` every clock
-runs at 10,000 ps.
+The three clocks are asynchronous to one another. Each clock may run slower
+than its rated period, in any ratio with the others, and ``xb_clk`` may stop
+while the other domains work. Each reset is then held for every cycle count
+that the first table of the specification, section *Minimum reset lengths*,
+gives it, each in the clock of its row. In ``shift`` every clock runs at
+10,000 ps.
 
 ============  ==================  ========  =================  ================
 Clock         Pin (um)            Period    Setup uncertainty  Hold uncertainty
@@ -334,16 +316,19 @@ Reset             Reaches                                        Minimum length
 ``core_rst_n``    core logic, partitions, fabric side of the      11 ``core_clk`` cycles (10,373 ps)
                   control crossing
 ``fab_rst_n``     register file, core side of the crossing        2 ``fab_clk`` cycles (5,000 ps)
-``fab_rst_n``     at power-up, with ``core_rst_n``                6 ``fab_clk`` cycles (15,000 ps)
+``fab_rst_n``     at power-up, with ``core_rst_n``                5 ``fab_clk`` cycles (12,500 ps)
 ``xb_rst_n``      through-bus slices                              4 ``xb_clk`` cycles (4,000 ps)
 ================  =============================================  ===================================
 
 At power-up ``core_rst_n`` and ``fab_rst_n`` are asserted together, and
-``fab_rst_n`` is held for 6 ``fab_clk`` cycles so that the core reset reaches
+``fab_rst_n`` is held for 5 ``fab_clk`` cycles so that the core reset reaches
 the fabric side while the fabric reset is still seen there. Only then is the
 configuration's holding copy cleared. With a shorter fabric reset
-``CONTROL.enable`` can come up set without a ``COMMIT``. ``xb_rst_n`` has no
-order with the other two. After ``core_rst_n`` is released, ``noc_in_ready``
+``CONTROL.enable`` can come up set without a ``COMMIT``. A fabric reset that
+begins within 4 ``core_clk`` plus 2 ``fab_clk`` cycles (8,772 ps) after
+``core_rst_n`` rises can also clear the holding copy as at power-up, which
+leaves the core disabled until the next ``COMMIT``. ``xb_rst_n`` has no order
+with the other two. After ``core_rst_n`` is released, ``noc_in_ready``
 stays low until the core has the committed configuration and every partition
 has its ``CONFIG`` word. ``noc_in_ready`` falls at most 4 ``core_clk`` cycles
 after ``core_rst_n`` falls, and the through-bus input readies at most 3
@@ -556,8 +541,5 @@ reported by a sign-off check.
        the timer gives the register-file macros no rising clock edge in
        ``shift``, not analysed
      - *Hand-off views*
-   * - ECO 1's views have been written only with release 1.0's top standing
-       in for ECO 1's database (see *ECO 1's top*)
-     - none
    * - the memories have a typical view only (see *Estimates*)
      - specification

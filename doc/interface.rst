@@ -36,14 +36,23 @@ Clocks and resets
      - in
      - through-bus reset, active low, asserted and released at any time
 
-The three clocks are asynchronous to one another. The minimum length of each
-reset, and what each reset clears on its own, are given in the specification
-under *Resets*. While the logic behind an interface is in reset or still
-clearing, that interface holds its ready low (the AHB slave answers as
-described under *AHB-Lite*). ``noc_in_ready`` falls at most 4 ``core_clk``
-cycles after ``core_rst_n`` falls, and the through-bus input readies at most 3
-``xb_clk`` cycles after ``xb_rst_n`` falls, because each reset passes a
-two-stage synchronizer ahead of a registered ready.
+The three clocks are asynchronous to one another. Each clock may run slower
+than its rated period, in any ratio with the others, and ``xb_clk`` may stop
+while the other domains work. The minimum length of each reset, and what each
+reset clears on its own, are given in the specification under *Resets*. With
+clocks off their rated periods, each reset is held for every cycle count that
+the first table of the specification's *Minimum reset lengths* gives it, each
+in the clock of its row.
+
+While the logic behind an interface is in reset or still clearing, that
+interface holds its ready low (the AHB slave answers as described under
+*AHB-Lite*). ``noc_in_ready`` falls at most 4 ``core_clk`` cycles after
+``core_rst_n`` falls, and the through-bus input readies at most 3 ``xb_clk``
+cycles after ``xb_rst_n`` falls, because each reset passes a two-stage
+synchronizer ahead of a registered ready. ``noc_out_valid`` falls in the same
+cycle as ``noc_in_ready``, and the through-bus output valids in the same cycle
+as the input readies. A word offered at an output and not yet taken is then
+lost.
 
 NoC input
 ---------
@@ -88,9 +97,10 @@ beats. The header beat holds:
      - reserved, zero
 
 A ``GROUP`` packet then has one kind beat, in which bit ``j`` is 1 when data
-word ``j`` is a backward reference and 0 when it is a literal. The data words
-follow in ``ceil(D/8)`` beats, data word ``j`` in word ``j mod 8`` of beat
-``j div 8``. Unused words of the last beat are ignored.
+word ``j`` is a backward reference and 0 when it is a literal. Bits ``D`` to
+255 of the kind beat are ignored. The data words follow in ``ceil(D/8)`` beats,
+data word ``j`` in word ``j mod 8`` of beat ``j div 8``. Unused words of the
+last beat are ignored.
 
 .. list-table:: Packets accepted on the NoC input
    :header-rows: 1
@@ -128,6 +138,10 @@ sent. A packet with any other command or target, or a ``D`` outside the range
 given, is dropped and counted in ``STATUS.dropped``. A dropped packet is its
 header beat, the kind beat if the command is ``GROUP``, and ``ceil(D/8)`` data
 beats.
+
+A ``SEARCH`` packet clears the group histograms of the partition that takes it,
+so the host sends none from an image's first merge pass to the last
+code-length word of its ``BUILD``.
 
 Command word
 ~~~~~~~~~~~~
@@ -208,7 +222,8 @@ NoC result
      - out
      - result word
 
-Every result word has the same frame:
+A valid output holds ``noc_out_valid`` and ``noc_out_data`` until the word is
+taken. Every result word has the same frame:
 
 .. list-table::
    :header-rows: 1
@@ -237,7 +252,7 @@ Every result word has the same frame:
      - tile index in 15:0
      - group in ``[69:64]``; the tile's cost under that group in ``[63:32]``; zero
    * - code lengths
-     - group in 21:16, empty group in 23, word index in 7:0
+     - global group ``g`` in 21:16, empty group in 23, word index in 7:0
      - three length words of the group (zero past the last)
    * - probe
      - bank in 13:10, bin in 9:0
@@ -333,7 +348,7 @@ read-only register is answered OKAY and has no effect.
      - ``STATUS``
      - RO
      - 0
-     - bit 0 core in reset, bit 1 commit pending, bits 15:8 ``dropped`` (wraps in release 1.0, holds at 255 from ECO 1; below), bits 31:16 search results sent
+     - bit 0 core in reset, bit 1 commit pending, bits 15:8 ``dropped`` (below), bits 31:16 search result words taken (below). Bit 1 is set while a transfer of the crossing is in progress or a ``COMMIT`` waits, including the transfer that answers the core's request after its reset and the holding copy sent again after a fabric reset.
    * - 0x014
      - ``PARAMETERS``
      - RO
@@ -349,12 +364,26 @@ After a core reset the core asks for the committed values again and holds
 ``noc_in_ready`` low until it has them and has sent each partition its
 ``CONFIG`` word.
 
-The ``STATUS`` counts are copied from the core domain as a snapshot under a
-toggle handshake and lag the core by about 5 ``fab_clk`` cycles. They read 0
-while the core is in reset. The search result count wraps at its width.
-``dropped`` counts packets dropped since the core's reset. In release 1.0 it
-wraps at 256, so 256 dropped packets read as 0. From ECO 1 it holds at 255,
-which means 255 or more.
+``STATUS`` bit 0 follows the core's synchronized reset through a two-stage
+synchronizer on ``fab_clk``. That reset changes at the third or fourth
+``core_clk`` edge after ``core_rst_n`` changes, and bit 0 at the second or
+third ``fab_clk`` edge after it. A write gets the ERROR response while bit 0 is
+set.
+
+Bits 31:16 of ``STATUS`` count the search result words taken at the NoC result
+port, and ``dropped`` counts the packets dropped since the core's reset, each
+when the distributor reaches its header, after the packets ahead of it have
+been forwarded. Both counts are copied from the core domain as a snapshot under
+a toggle handshake. A count reaches ``STATUS`` at most 8 ``fab_clk`` plus 4
+``core_clk`` cycles after it changes in the core, and at most 6 ``fab_clk``
+plus 3 ``core_clk`` cycles when no synchronizer takes a metastable first
+sample. The worst case is a change just after a snapshot has been taken, which
+waits for that snapshot's handshake to return before the next snapshot carries
+it across. The search result count changes one ``core_clk`` cycle after its
+word is taken. The counts read 0 while the core is in reset. After
+``fab_rst_n`` they read 0 until the first snapshot after its release, and bit 1
+is set while the holding copy is sent again. The search result count wraps at
+its width, and ``dropped`` wraps at 256, so 256 dropped packets read as 0.
 
 Through-bus
 -----------
@@ -376,9 +405,10 @@ Through-bus
 Each path is a valid/ready channel through exactly three register stages. A
 word accepted at the input edge is valid at the output three ``xb_clk`` cycles
 later when the path is empty, and each path moves one word a cycle while both
-ends are ready. Words are never lost, duplicated or reordered. ``xb_rst_n``
-empties both paths and holds both input readies low from when it reaches the
-stages until they leave it, as the specification gives under *Resets*.
+ends are ready. A valid output holds its valid and data until the word is
+taken. Words are never lost, duplicated or reordered. ``xb_rst_n`` empties both
+paths and holds both input readies low from when it reaches the stages until
+they leave it, as the specification gives under *Resets*.
 
 Scan
 ----
@@ -439,7 +469,9 @@ waits in its link queue. It is low during the search passes, during every bank
 clear (about 64 cycles after each search result), during the ``MOVE`` add and
 during ``BUILD``. It is high while a grouping tile drains and its costs are
 computed. ``PROBE`` and ``CONFIG`` words bypass the queue and are taken in any
-state, so a probe reaches an idle bank while later words wait. A ``BORDER``,
+state, so a probe reaches an idle bank while later words wait. A probe's result
+can leave ahead of the results of words that wait in the link queue. A bank at
+or above ``BANKS`` is always idle and can be probed at any time. A ``BORDER``,
 ``PIXEL``, ``LITERAL`` or ``REFERENCE`` word that arrives while the partition
 is idle is dropped. A probe result word is never put between the words of a
 longer result.
@@ -496,7 +528,7 @@ group that the partition does not own is an error with undefined results.
      - one for each group that the partition owns, lowest first: cost in 23:0, group in 29:24
    * - 2
      - code lengths
-     - for each group owned, lowest first: a group word (group in 5:0, empty in 8), then 136 length words unless empty
+     - for each group owned, lowest first: a group word (global group in 5:0, empty in 8), then 136 length words unless empty
    * - 3
      - probe
      - one: count in 15:0, bin in 25:16, bank in 29:26

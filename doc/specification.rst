@@ -85,16 +85,21 @@ logic is in reset, which lets the synchronous reset reach gated flops.
   at the pin and then fanned out through at most two more register stages.
 - ``fab_rst_n`` is released synchronously to ``fab_clk``, as AHB ``HRESETn``
   is. The register file uses it directly, and an AHB transfer in the first cycle
-  after the release is taken.
+  after the release is taken. ``CONTROL`` and ``TILES``, and the start of a
+  transfer and the holding copy in the control crossing, take it only through a
+  ``fab_clk`` register, so that an assertion between two edges reaches each
+  group in one sample and the holding copy never loads in part.
 - ``xb_rst_n`` may be asserted and released at any time. It passes through one
   two-stage synchronizer on ``xb_clk``, whose output resets the six slices of
   the through-bus directly, with no further register.
-- For the control crossing, ``core_rst_n`` is also synchronized into
-  ``fab_clk`` by a two-stage synchronizer. ``fab_rst_n`` is registered once on
-  ``fab_clk`` and that register is synchronized into ``core_clk`` by a
-  two-stage synchronizer. Neither view is cleared by the reset of its own
-  domain, so an AHB access in the first cycle after ``fab_rst_n`` rises sees
-  the true state of the core.
+- For the control crossing, the core's synchronized reset, taken from the
+  register behind its synchronizer, is also synchronized into ``fab_clk`` by a
+  two-stage synchronizer. ``fab_rst_n`` is registered once on ``fab_clk`` and
+  that register is synchronized into ``core_clk`` by a two-stage synchronizer.
+  Neither view is cleared by the reset of its own domain, so ``STATUS`` bit 0
+  shows the state of the core from the first cycle after ``fab_rst_n`` rises.
+  The ``STATUS`` counts and bit 1 after a fabric reset are given in the
+  interface specification, section *Registers*.
 
 No port accepts a transfer while the logic behind it is in reset or still
 clearing. ``noc_in_ready``, ``link_ready`` and the through-bus input readies are
@@ -134,10 +139,16 @@ The holding copy in the fabric domain is loaded from the two registers only
 when a transfer starts with a ``COMMIT``. A transfer started for any other
 reason sends the holding copy as it is. ``fab_rst_n`` alone does not clear the
 holding copy, which is cleared only while both resets are seen together, as at
-power-up. A fabric reset alone therefore never changes the core's
-configuration. Because the two sides of the crossing take a reset a few cycles
-apart, a fabric reset can make the core see a request change that no commit
-made, and the core then takes values that it already has.
+power-up. The fabric side sees the core reset end at the second or third
+``fab_clk`` edge after the core's synchronized reset rises, and that reset rises
+at the third or fourth ``core_clk`` edge after ``core_rst_n``. A fabric reset
+that begins at least one ``fab_clk`` cycle before then counts as together with
+the core reset. It clears the holding copy and leaves the core disabled until
+the next ``COMMIT``. A fabric reset that begins later, or ends before
+``core_rst_n`` falls, therefore never changes the core's configuration. Because
+the two sides of the crossing take a reset a few cycles apart, a fabric reset
+can make the core see a request change that no commit made, and the core then
+takes values that it already has.
 
 The fabric side sends the holding copy once more after every fabric reset, so
 a ``COMMIT`` whose transfer the reset cut still takes effect. A ``COMMIT``
@@ -197,29 +208,35 @@ low until the clear ends.
      - holding copy in the fabric side of the crossing
      - the core reset's view in ``fab_clk``: core synchronizer 3 and register
        toward the crossing 1 in ``core_clk``, then first sample 1,
-       synchronizer 2, taken 1 in ``fab_clk``
-     - 4 ``core_clk`` and 4 ``fab_clk`` (13,772 ps)
+       synchronizer 2, taken 1 in ``fab_clk``, less the ``fab_clk`` register
+       through which the holding copy sees ``fab_rst_n`` 1
+     - 4 ``core_clk`` and 3 ``fab_clk`` (11,272 ps)
 
 The minimum length of each reset covers its longest path in its own clock.
 Four fabric cycles (10,000 ps) are 10.6 core cycles, and four core cycles
-(3,772 ps) are 1.5 fabric cycles. The ``fab_clk`` register in front of the
-core-side synchronizer stays low for as long as ``fab_rst_n`` is held, one
-cycle later, so it does not lengthen the fabric reset.
+(3,772 ps) are 1.5 fabric cycles. The ``fab_clk`` registers of ``fab_rst_n``,
+one in the crossing and one for ``CONTROL`` and ``TILES``, stay low for as long
+as ``fab_rst_n`` is held, one cycle later, so they do not lengthen the fabric
+reset.
 
-The holding copy is cleared only while the fabric side sees both resets at
-once. At power-up, with both resets asserted together, ``fab_rst_n`` must
-therefore stay low until the core reset has reached the fabric side, which
-takes 13,772 ps, so it is held for 6 ``fab_clk`` cycles. With a shorter
-``fab_rst_n`` the holding copy keeps its power-up value, and ``CONTROL.enable``
-can come up set without a ``COMMIT``. The four-state reset simulation shows this
-case.
+The holding copy is cleared only while the fabric side sees both resets at once,
+and it sees ``fab_rst_n`` through the crossing's ``fab_clk`` register, one cycle
+late. At power-up, with both resets asserted together, ``fab_rst_n`` must
+therefore stay low for 11,272 ps, one ``fab_clk`` cycle less than the 13,772 ps
+that the core reset takes to reach the fabric side, so it is held for 5
+``fab_clk`` cycles. With a shorter ``fab_rst_n`` the holding copy keeps its
+power-up value, and ``CONTROL.enable`` can come up set without a ``COMMIT``. The
+four-state reset simulation shows this case. After a core reset the fabric side
+still sees it for up to 4 ``core_clk`` plus 3 ``fab_clk`` cycles (11,272 ps)
+after ``core_rst_n`` rises, and a fabric reset that begins within one
+``fab_clk`` cycle less (8,772 ps) can clear the holding copy as at power-up.
 
 ================  ===========================================  ==================
 Reset             Set by                                       Minimum length
 ================  ===========================================  ==================
 ``core_rst_n``    fabric side of the control crossing          11 ``core_clk`` cycles (10,373 ps)
 ``fab_rst_n``     register file and core side of the crossing  2 ``fab_clk`` cycles (5,000 ps)
-``fab_rst_n``     at power-up, together with ``core_rst_n``    6 ``fab_clk`` cycles (15,000 ps)
+``fab_rst_n``     at power-up, together with ``core_rst_n``    5 ``fab_clk`` cycles (12,500 ps)
 ``xb_rst_n``      through-bus slices                           4 ``xb_clk`` cycles (4,000 ps)
 partition         fanout inside the partition                  4 ``core_clk`` cycles
 ================  ===========================================  ==================

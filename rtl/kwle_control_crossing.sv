@@ -88,9 +88,12 @@ module kwle_control_crossing (
     .q    (core_needs)
   );
 
+  // The start of a transfer and the holding copy see fab_rst_n only through fab_running. An assertion
+  // between two edges then reaches all of the holding copy's flops in one sample, and it never loads in
+  // part.
   assign pending = request != acknowledge;
   assign load = commit_queued || commit;
-  assign start = fab_side_rst_n && !pending && (load || resend || (core_needs && !reload_served));
+  assign start = fab_running && core_running && !pending && (load || resend || (core_needs && !reload_served));
 
   always_ff @(posedge fab_clk) begin
     if (!fab_side_rst_n) begin
@@ -126,7 +129,7 @@ module kwle_control_crossing (
   // a false toggle from that reset, or the resend after it, only delivers what
   // was committed. It clears only while both domains are in reset together.
   always_ff @(posedge fab_clk) begin
-    if (!fab_rst_n && core_in_reset) begin
+    if (!fab_running && core_in_reset) begin
       hold_enable <= 1'b0;
       hold_tiles <= 16'd0;
     end else if (start && load) begin

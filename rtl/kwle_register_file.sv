@@ -77,13 +77,31 @@ module kwle_register_file
   end
 
   // registers
+  // CONTROL and TILES clear from one registered sample of rst_n. An assertion between two edges then
+  // clears all of their bits or none, and the crossing never loads them cleared in part.
+  logic running;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      enable <= 1'b0;
-      tiles <= 16'd0;
+      running <= 1'b0;
+    end else begin
+      running <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       commit <= 1'b0;
     end else begin
       commit <= write_phase && phase_select[3] && ahb_hwdata[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!running) begin
+      enable <= 1'b0;
+      tiles <= 16'd0;
+    end else begin
       if (write_phase && phase_select[1]) begin
         enable <= ahb_hwdata[0];
       end
@@ -97,7 +115,9 @@ module kwle_register_file
   logic [31:0] status_word;
   logic [31:0] parameters_word;
 
-  assign status_word = {results, dropped, 6'd0, commit_pending, core_in_reset};
+  // The counts clear one edge after core_in_reset rises, and a COMMIT waiting through a core reset keeps
+  // commit_pending set, so STATUS shows bit 0 alone while the core is in reset.
+  assign status_word = core_in_reset ? 32'd1 : {results, dropped, 6'd0, commit_pending, 1'b0};
   assign parameters_word = {20'd0, 4'(GROUPS), 4'd0, 4'(BANKS)};
 
   always_comb begin

@@ -4,7 +4,7 @@ module kwle_tb;
 
   localparam int CORE_RESET_CYCLES = 11;
   localparam int FAB_RESET_CYCLES = 2;
-  localparam int FAB_POWER_UP_RESET_CYCLES = 6;
+  localparam int FAB_POWER_UP_RESET_CYCLES = 5;
   localparam int XB_RESET_CYCLES = 4;
   localparam int CORE_RESET_SETTLE = 4;
   localparam int FAB_RESET_SETTLE = 1;
@@ -21,6 +21,10 @@ module kwle_tb;
   localparam int INPUT_DELAY_PS = 60;
   localparam int TILE_PIXELS = 256;
   localparam int INPUT_STALL_LIMIT = 20000;
+  localparam int STATUS_TRIALS = 4;
+  localparam int STATUS_FIRST_TILE = 19;
+  localparam int STATUS_READS = 24;
+  localparam int STATUS_RESET_PS = 30000;
 
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_CONTROL = 12'h004;
@@ -1466,6 +1470,77 @@ module kwle_tb;
     endcase
   endtask
 
+  // STATUS read in every fab cycle while a core reset begins and ends
+  task automatic status_reset_trial(input int trial, input bit double_commit);
+    int first;
+    int in_reset;
+    int bad;
+    int offset_ps;
+    logic [31:0] status;
+
+    // one packet that the distributor drops and one search tile
+    noc_beats[CHECK_BEAT + 3] = '0;
+    noc_beats[CHECK_BEAT + 3][31:28] = COMMAND_BUILD;
+    noc_beats[CHECK_BEAT + 3][35:32] = 4'd2;
+    send_beats(CHECK_BEAT + 3, CHECK_BEAT + 4);
+    send_search_tiles(STATUS_FIRST_TILE + trial, 1);
+    wait_tiles(10000, phase);
+    for (int i = 0; i < 40; i++) begin
+      ahb_read({20'b0, REG_STATUS}, status);
+      if (status == 32'h0001_0100)
+        break;
+    end
+    if (status != 32'h0001_0100)
+      fail($sformatf("trial %0d: STATUS %08h before the reset, expected 00010100", trial, status));
+
+    // the second COMMIT waits behind the first transfer
+    if (double_commit) begin
+      for (int i = 0; i < 2; i++) begin
+        ahb_queue.push_back(ahb_request(1'b1, {20'b0, REG_TILES}, 32'd5, RESPONSE_OKAY));
+        ahb_queue.push_back(ahb_request(1'b1, {20'b0, REG_COMMIT}, 32'd1, RESPONSE_OKAY));
+      end
+    end
+    first = ahb_issued + ahb_queue.size();
+    for (int i = 0; i < STATUS_READS; i++)
+      ahb_queue.push_back(ahb_request(1'b0, {20'b0, REG_STATUS}, '0, RESPONSE_OKAY));
+    while (ahb_issued <= first)
+      @(posedge fab_clk);
+    repeat (random_range(0, 2)) @(posedge fab_clk);
+    offset_ps = random_range(1, FAB_PERIOD_PS - 1);
+    #(offset_ps * 1ps);
+    core_rst_n = 1'b0;
+    core_reset_window = 1'b1;
+    #(STATUS_RESET_PS * 1ps);
+    core_rst_n = 1'b1;
+    while (ahb_done < first + STATUS_READS)
+      @(posedge fab_clk);
+
+    in_reset = 0;
+    bad = 0;
+    for (int id = first; id < first + STATUS_READS; id++) begin
+      if (ahb_read_data[id][0]) begin
+        in_reset++;
+        if (ahb_read_data[id] != 32'h1) begin
+          bad++;
+          fail($sformatf("trial %0d: STATUS read %0d of the reset returned %08h, expected 00000001",
+                         trial, id - first, ahb_read_data[id]));
+        end
+      end
+    end
+    if (in_reset == 0)
+      fail($sformatf("trial %0d: no STATUS read showed the core in reset", trial));
+    if (ahb_read_data[first + STATUS_READS - 1][0])
+      fail($sformatf("trial %0d: the core still read as in reset after %0d reads", trial, STATUS_READS));
+    $display("core reset %0d ps into a fab cycle, %0s: %0d STATUS reads in reset, %0d with other bits", offset_ps,
+             double_commit ? "a COMMIT waiting" : "no COMMIT", in_reset, bad);
+
+    // counts restart from zero
+    wait_core_ready(200);
+    core_reset_window = 1'b0;
+    wait_status(1, 1'b0, 40);
+    ahb_check({20'b0, REG_STATUS}, '1, 32'h0);
+  endtask
+
   task automatic run_resets();
     int tiles_a;
     int tiles_b;
@@ -1553,6 +1628,13 @@ module kwle_tb;
         {tiles_a, tiles_b} = {tiles_b, tiles_a};
       end
     end
+
+    // STATUS while the core enters and leaves reset, with and without a COMMIT waiting
+    phase = "status in a core reset";
+    commit_config(32'h1, 5);
+    wait_status(1, 1'b0, 40);
+    for (int trial = 0; trial < STATUS_TRIALS; trial++)
+      status_reset_trial(trial, trial[0]);
 
     phase = "end";
     @(negedge xb_clk);

@@ -7,7 +7,7 @@ module kwle_xcheck;
   // minimum reset lengths, in cycles of each reset's own clock
   // Every run starts from power-up with all resets asserted together, so fab_rst_n takes its power-up length.
   localparam int CORE_RESET_CYCLES = 11;
-  localparam int FAB_RESET_CYCLES = 6;
+  localparam int FAB_RESET_CYCLES = 5;
   localparam int XB_RESET_CYCLES = 4;
 
   // a reset held this much longer than the others
