@@ -150,10 +150,20 @@ $(PARTITION)/final.gds: $(PARTITION)/final.gds.inputs
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(PARTITION)/logs/gds.log
 	test -s $@
 
-# kit check over everything the partition flow and its signoff read
+# kit check over everything both levels' flows and signoff read
+# The top's files are named in flow/top/top.mk, which make reads after this rule, so they are made by a
+# second make rather than named as prerequisites. Flat timing reads the netlists that the signoff runs write.
+CHECK_KIT_BUILT = $(PARTITION)/stitch.odb $(PARTITION)/final.gds $(PARTITION_ABSTRACT_FILES) $(PARTITION_VIEW_FILES) \
+  $(TOP_NETLIST) $(TOP)/stitch.odb $(TOP)/final.gds
+CHECK_KIT_NETLISTS = $(PARTITION)/stitch.odb $(PARTITION)/final.v $(PARTITION)/final.def $(TOP)/stitch.odb \
+  $(TOP)/final.v $(TOP)/final.def $(FLAT_PARTITION_NETLIST) $(FLAT_TOP_NETLIST)
+
 check-kit: $(KIT)/config.mk $(PARTITION_NETLIST)
+	$(MAKE) --no-print-directory $(CHECK_KIT_BUILT)
 	$(PYTHON) scripts/check_kit.py --platform $(KIT) --flow flow/partition/config.mk \
-	  --signoff signoff/kwle_partition.toml --netlist $(PARTITION_NETLIST)
+	  --flow flow/top/config.mk -D PARTITION_ABSTRACT=$(abspath $(PARTITION_ABSTRACT)) \
+	  --signoff signoff/kwle_partition.toml --signoff signoff/kwle.toml \
+	  $(foreach netlist,$(CHECK_KIT_NETLISTS),--netlist $(netlist)) $(foreach view,$(PARTITION_ABSTRACT_FILES),--view $(view))
 
 # placed partition checks
 check-partition: $(PARTITION)/place.odb
@@ -191,7 +201,6 @@ $(PARTITION_VIEWS)/kwle_partition.lef: $(PARTITION_VIEWS)/kwle_partition.lef.inp
 	for corner in $(VIEW_CORNERS); do grep -q "views: $$corner model" $(PARTITION_VIEWS)/views_$$corner.log || status=1; done; \
 	test $$status -eq 0 && test -s $(PARTITION_VIEWS)/kwle_partition_SS.lib && test -s $(PARTITION_VIEWS)/kwle_partition_FF.lib
 include flow/top/top.mk
-include eco.mk
 include ci.mk
 include signoff.mk
 include handoff.mk

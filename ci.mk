@@ -12,15 +12,7 @@ ci:
 	$(MAKE) --no-print-directory ci-function-top
 	@echo "ci: every check passed"
 
-ci-side-by-side: ci-flow ci-function-partition ci-model
-
-# ECO 1: the top bench on the patched copy of the RTL and bench (eco.mk), beside the others. Its runs
-# take about a minute; coverage and mutants on the copy stay with the ECO's own runs.
-.PHONY: ci-eco1-bench
-ci-side-by-side: ci-eco1-bench
-
-ci-eco1-bench: eco1-source
-	signoff run signoff/kwle_eco1.toml --only design,bench --out $(CI)/eco1-bench
+ci-side-by-side: ci-flow ci-function-partition ci-model check-crossing
 
 # Under a parallel make, ORFS synthesis runs two Yosys jobs that write one memory report, so each
 # synthesis is made by a serial make.
@@ -31,13 +23,35 @@ ci-flow:
 ci-model:
 	$(PYTHON) model/test_model.py
 
+# control crossing and register file with fab_rst_n falling between two fab_clk edges
+# The bench mixes the flops of two copies by force and release, which Icarus handles. CROSSING_RTL names
+# another copy of the crossing to run the bench on.
+CROSSING_CHECK ?= build/crossing
+CROSSING_RTL ?= rtl/kwle_control_crossing.sv
+
+.PHONY: check-crossing
+check-crossing:
+	@mkdir -p $(CROSSING_CHECK)
+	iverilog -g2012 -s kwle_control_crossing_tb -o $(CROSSING_CHECK)/bench.vvp rtl/kwle_pkg.sv \
+	  rtl/kwle_synchronizer.sv rtl/kwle_register_file.sv $(CROSSING_RTL) tb/unit/kwle_control_crossing_tb.sv
+	timeout 600 vvp -n $(CROSSING_CHECK)/bench.vvp | tee $(CROSSING_CHECK)/bench.log
+	test "$$(tail -n 1 $(CROSSING_CHECK)/bench.log)" = "BENCH PASS"
+
 ci-function-partition:
 	signoff run signoff/kwle_partition.toml --only lock,design,bench,coverage,mutants --out $(CI)/partition-function
 
 ci-function-top:
 	signoff run signoff/kwle.toml --only lock,design,bench,coverage,mutants --out $(CI)/top-function
 
-ci-kit: check-kit
+# kit check on what CI builds, each signoff configuration as its early run reads it
+# The top's netlist and the abstract are made by the make that ci-early-top starts with CI's folders, so
+# the check waits for that target rather than naming the files.
+ci-kit: $(KIT)/config.mk $(PARTITION_NETLIST) ci-early-top
+	$(PYTHON) scripts/check_kit.py --platform $(KIT) --flow flow/partition/config.mk \
+	  --flow flow/top/config.mk -D PARTITION_ABSTRACT=$(abspath $(CI)/abstract) \
+	  --signoff signoff/kwle_partition.toml --early $(CI_PLACED) \
+	  --signoff signoff/kwle.toml -D abstract=$(CI)/abstract --early $(patsubst $(TOP)/%,$(CI)/top/%,$(TOP_NETLIST)) \
+	  --netlist $(PARTITION_NETLIST)
 
 # partition through global placement
 # Timing-driven global placement took about 15 minutes on four threads and routability-driven alone

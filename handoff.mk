@@ -10,10 +10,6 @@ HANDOFF_SHIFT_CORNERS := SS FF
 HANDOFF_MODES := func shift
 HANDOFF_PYTHON = $(PYTHON) flow/handoff/views.py
 
-# ECO 1's top, whose views stand beside release 1.0's on the same partition views
-ECO1_FINAL_ODB ?= build/eco1/final.odb
-ECO1_FINAL_GDS ?= build/eco1/final.gds
-
 # the top's IR feed points, which must belong to the grid of TOP
 HANDOFF_FEEDS ?= signoff/kwle_power.toml
 
@@ -70,11 +66,10 @@ define handoff_top
 endef
 
 handoff:
-	for result in $(PARTITION)/final.odb $(PARTITION)/final.gds $(TOP)/final.odb $(TOP)/final.gds \
-	  $(ECO1_FINAL_ODB) $(ECO1_FINAL_GDS); do \
+	for result in $(PARTITION)/final.odb $(PARTITION)/final.gds $(TOP)/final.odb $(TOP)/final.gds; do \
 	  test -s $$result || { echo "handoff: no $$result"; exit 1; }; \
 	done
-	rm -rf $(HANDOFF)/partition $(HANDOFF)/top $(HANDOFF)/eco1 $(HANDOFF_WORK) $(HANDOFF)/MANIFEST
+	rm -rf $(HANDOFF)/partition $(HANDOFF)/top $(HANDOFF_WORK) $(HANDOFF)/MANIFEST
 	mkdir -p $(HANDOFF)/partition $(HANDOFF)/top $(HANDOFF_WORK)
 
 	# partition abstract, netlist and pin order
@@ -124,12 +119,8 @@ handoff:
 	$(HANDOFF_PYTHON) gds --gds $(HANDOFF)/partition/kwle_partition.gds --pins $(HANDOFF)/partition/kwle_partition.pins
 
 	$(call handoff_top,top,$(TOP)/final.odb,$(TOP)/final.gds)
-	$(call handoff_top,eco1,$(ECO1_FINAL_ODB),$(ECO1_FINAL_GDS))
 
-	# ECO 1 must keep release 1.0's pins where they are
-	$(HANDOFF_PYTHON) same-pins --pins $(HANDOFF)/eco1/kwle.pins --reference $(HANDOFF)/top/kwle.pins
-
-	$(HANDOFF_PYTHON) manifest --handoff $(HANDOFF) --partition $(PARTITION) --top $(TOP) --eco eco1=$(ECO1_FINAL_ODB)
+	$(HANDOFF_PYTHON) manifest --handoff $(HANDOFF) --partition $(PARTITION) --top $(TOP)
 
 # pin tables of both levels under doc/, from the final databases
 PIN_TABLES_WORK ?= build/pin-tables

@@ -1,7 +1,6 @@
 # full sign-off
-# Both levels of release 1.0 and ECO 1's top are rebuilt to GDS, each is judged by the signoff command,
-# and the project's own checks run after them on release 1.0 and on ECO 1's top. A failing check does not
-# stop the others: the list of failures is printed at the end.
+# Both levels are rebuilt to GDS, each is judged by the signoff command, and the project's own checks run
+# after them. A failing check does not stop the others: the list of failures is printed at the end.
 SIGNOFF_OUT := build/signoff
 # cores of each signoff run (the command's own default when empty)
 SIGNOFF_CORES ?=
@@ -10,21 +9,18 @@ SIGNOFF_JOBS = $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES))
 # be open
 SIGNOFF_ARGS ?=
 
-.PHONY: signoff signoff-partition signoff-top signoff-eco1 own-checks own-checks-eco1 check-utilization check-vt-partition check-vt-top \
-  check-scan-partition check-scan-top check-xcheck check-flat-timing
+.PHONY: signoff signoff-partition signoff-top own-checks check-utilization check-vt-partition check-vt-top \
+  check-scan-partition check-scan-top check-xcheck check-flat-timing check-crossing
 
-signoff: signoff-partition signoff-top signoff-eco1
-	@status=0; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory own-checks-eco1 || status=1; \
-	exit $$status
+signoff: signoff-partition signoff-top
+	@$(MAKE) --no-print-directory own-checks
 
 # The own checks run one after another, and a failing one does not stop the others. report-top holds the
 # through-bus stage groups to their balance on the sign-off extraction.
 own-checks:
 	@failed=""; \
 	for check in check-kit check-utilization check-vt-partition check-vt-top check-channels check-counts \
-	    check-scan-partition check-scan-top check-xcheck check-flat-timing report-top; do \
+	    check-scan-partition check-scan-top check-xcheck check-crossing check-flat-timing report-top; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
@@ -41,10 +37,6 @@ $(SIGNOFF_OUT)/kwle_partition/report.json: $(PARTITION)/final.gds
 
 signoff-top: $(TOP)/final.gds $(PARTITION_VIEWS)/kwle_partition.lef $(SIGNOFF_OUT)/kwle_partition/report.json
 	signoff run signoff/kwle.toml $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/kwle
-
-# ECO 1 is judged on its own configuration, after release 1.0's top, and reads the partition's verdict too.
-signoff-eco1: $(ECO1)/final.gds $(ECO1_DESIGN) $(PARTITION_VIEWS)/kwle_partition.lef $(SIGNOFF_OUT)/kwle_partition/report.json
-	signoff run signoff/kwle_eco1.toml $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/kwle_eco1
 
 # utilization and threshold flavours
 check-utilization: $(PARTITION)/final.odb
@@ -106,34 +98,3 @@ ir-images:
 	  $(PYTHON) scripts/ir_map.py --voltage $(SIGNOFF_OUT)/kwle/ir/$$net.voltage.csv --supply 0.7 $$ground \
 	    --bin 4.0 --scale 2.0 --zoom 3 --output runs/images/top_ir_$$net.png || exit 1; \
 	done
-
-# own checks on the ECO's top
-# The utilization target is the partition's, which the ECO leaves as it is, so check-utilization is not
-# repeated. Scan shift runs through the released chains, which the ECO keeps, and flat timing reads the
-# ECO's sign-off netlist and extraction.
-.PHONY: check-vt-eco1 check-channels-eco1 check-counts-eco1 check-scan-eco1 check-flat-timing-eco1
-
-own-checks-eco1:
-	@failed=""; \
-	for check in check-vt-eco1 check-channels-eco1 check-counts-eco1 check-scan-eco1 check-flat-timing-eco1; do \
-	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "own checks of the ECO failed:$$failed"; exit 1; fi; \
-	echo "own checks of the ECO: every check passed"
-
-check-vt-eco1: $(ECO1)/final.odb
-	ODB=$< $(OPENROAD) -exit -no_init scripts/check_vt.tcl
-
-check-channels-eco1: $(ECO1)/final.odb
-	KIT=$(KIT) INPUT=$< $(OPENROAD) -exit -no_init scripts/check_channels.tcl
-
-check-counts-eco1: $(PARTITION)/place.odb $(ECO1)/final.odb
-	$(OPENROAD) -exit -no_init -python scripts/check_counts.py --partition $(PARTITION)/place.odb --top $(ECO1)/final.odb
-
-check-scan-eco1: $(ECO1)/final.odb
-	OPENROAD=$(OPENROAD) $(PYTHON) scripts/scan_shift.py --odb $< --chains $(TOP)/stitch_chains.txt \
-	  --top kwle --expect 16 --block kwle_partition:24 --work $(SCAN_CHECK)/eco1
-
-check-flat-timing-eco1:
-	$(MAKE) --no-print-directory check-flat-timing FLAT=build/flat-eco1 \
-	  FLAT_TOP_NETLIST=$(SIGNOFF_OUT)/kwle_eco1/layout/final.v FLAT_TOP_SPEF=$(SIGNOFF_OUT)/kwle_eco1/parasitics/SS.spef
