@@ -28,10 +28,13 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# the memories have a typical view only, so they carry twice the standard derate
+# The memories have a typical view only, so they carry twice the standard derate on their delays, and their
+# setup and hold times are 10% longer. A check's early derate scales hold, so both sides of it are 1.10.
 set memories [get_lib_cells {*/fakeregfile_64x64 */fakeram7_256x32}]
 set_timing_derate -early 0.90 -cell_delay $memories
 set_timing_derate -late 1.10 -cell_delay $memories
+set_timing_derate -early 1.10 -cell_check $memories
+set_timing_derate -late 1.10 -cell_check $memories
 
 # ports
 # Every port is registered at the pin. In function the top registers the link once in each half of

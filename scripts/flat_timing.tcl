@@ -181,6 +181,13 @@ foreach clock [all_clocks] {
   }
 }
 sta::set_analysis_type_cmd on_chip_variation
+
+# memory derates as the partition's SDC sets them, since the top's SDC names no memory
+set memory_cells [get_lib_cells [lmap memory $memories {format "*/%s" $memory}]]
+set_timing_derate -early 0.90 -cell_delay $memory_cells
+set_timing_derate -late 1.10 -cell_delay $memory_cells
+set_timing_derate -early 1.10 -cell_check $memory_cells
+set_timing_derate -late 1.10 -cell_check $memory_cells
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
 
