@@ -22,28 +22,36 @@ passed on the same databases. `make handoff` wrote the hand-off views of both le
 at the same commit. The rebuild folder was started empty at commit 867845e
 and brought forward by `git pull`.
 
-Release 1.1 is in progress (`runs/release-1.1.rst`). ECO 1 makes
-`STATUS.dropped` hold at 255 instead of wrapping at 256 (`runs/eco-1.rst`):
-a patch in `eco/` on a copy of the RTL and the top bench, resynthesized
-with release 1.0's settings, whose fan-in cone is copied into release 1.0's
-final top by a scripted stage (`make eco1`) and judged by its own
-configuration, `signoff/kwle_eco1.toml`. On rebuild 1's release databases
-the first development run of the ECO passed every sign-off check that ran,
-the frozen table among them (93 cells added, 30 removed, none moved), but
-missed setup by 5.2 ps on the new cone, whose cells had been spread between
-the distributor and the dropped registers. With the cone packed beside the
-registers instead, the second run's detailed route did not converge (55
-violations when it was stopped), so the new cells need room there.
-Flat timing now judges the port paths and finds two shift-mode hold misses
-on release 1.0's scan inputs at FF (-4.3 ps at `scan_in[119]`, listed in
-`signoff/pending`). ECO 1 puts delay cells ahead of those partition
-inputs; flat timing on ECO 1 has not been run. The single-commit rebuild of
-release 1.1 (`make SIGNOFF_ARGS=--release signoff` from a fresh clone) has
-not been started: it waits for ECO 1's sign-off and recorded figures.
+Since release 1.0 the top's RTL and both levels' constraints have changed,
+so both levels are being laid out again (`runs/rebuild-2.rst`), and no
+layout of the design as it now stands is signed off yet:
 
-RTL freeze was declared at commit 63c916c. Since then the RTL has changed only
-in assertion code, so that each module's checks wait for its reset (commit
-ec87075, for the top's gate-level runs); the synthesized cells are the same.
+- STATUS reads exactly 0x00000001 while the core is in reset, where one
+  read as a core reset began could show bit 0 with the old counts or a
+  stale commit-pending bit (commit be1bd51);
+- an asynchronous assertion of `fab_rst_n` reaches the configuration's
+  holding copy, and CONTROL and TILES, only through one register each, so
+  the holding copy loads whole or not at all; the top SDC times only the
+  release of `fab_rst_n` as synchronous, and the power-up minimum of
+  `fab_rst_n` is 5 `fab_clk` cycles (commit be1bd51);
+- the memories' setup and hold checks take the specification's 10% derate
+  at the partition and in flat timing, as their delays already did
+  (commit bbf0f30). Release 1.0's partition was closed with 50 ps of setup
+  at the memories; with 55 ps its worst path reads -2.2 ps.
+
+The top bench checks the first of these in its reset runs, and the control
+crossing's unit bench (`make check-crossing`) the second. Both fail on
+release 1.0's RTL and pass now.
+
+ECO 1, which makes `STATUS.dropped` hold at 255 (`runs/eco-1.rst`), was
+made on release 1.0's top and is not signed off. Its patch, flow and
+configuration (`eco/`, `eco.mk`, `flow/eco/`, `signoff/kwle_eco1.toml`)
+stay in the tree outside the build and CI, and run at commit 76e0384 on
+release 1.0's databases. The release 1.1 record (`runs/release-1.1.rst`)
+keeps its findings on release 1.0.
+
+RTL freeze was declared at commit 63c916c. The RTL changed afterwards in
+assertion code (commit ec87075) and in the two reset mends above.
 
 ## Targets and measured results
 
@@ -53,13 +61,16 @@ and top route 14 after its fifth repair round (both SIGNOFF PASS with
 `--release`), and the project's own checks in the same `make signoff`,
 unless the row names another run. Timing is extracted, with propagated
 clocks, 5% OCV and the specification's uncertainties. Bench figures are
-from the same sign-off runs.
+from the same sign-off runs. These figures describe release 1.0, before the
+changes above, until the new layout is signed off. The memories have a
+typical view only, so every figure that rests on it is an estimate and is
+marked "(estimate)".
 
 | Target | Goal | Measured | Source |
 |---|---|---|---|
-| core clock, partition | 943 ps, SS and FF | setup +2.8 ps (SS), hold +9.1 ps, both modes | partition route 5 repaired, signoff `slack` |
+| core clock, partition | 943 ps, SS and FF | setup +2.8 ps (SS), hold +9.1 ps, both modes, with the memories' setup and hold at 50 ps; their 55 ps gives -2.2 ps on the worst path (estimate) | partition route 5 repaired, signoff `slack` |
 | core clock, top | 943 ps | setup +25.7 ps (SS); hold +14.8 ps in function mode, +10.5 ps in shift mode (FF) | top route 14 round 5, signoff `slack` |
-| flat timing across the hierarchy | no negative slack between registers, macros and ports | release 1.0: between registers setup +2.8 ps (SS, inside a partition), hold +8.2 ps (FF), both modes; port paths **-4.3 ps** of hold at FF in shift mode (`scan_in[119]`, listed in `signoff/pending`), met elsewhere; ECO 1: not run yet | `make check-flat-timing` (port paths judged since commit c8cd2e5), top route 14 round 5 and partition route 5 repaired; `runs/release-1.1.rst` |
+| flat timing across the hierarchy | no negative slack between registers, macros and ports | release 1.0: between registers setup +2.8 ps (SS, inside a partition), hold +8.2 ps (FF), both modes, without any memory derate (estimate); port paths **-4.3 ps** of hold at FF in shift mode (`scan_in[119]`, listed in `signoff/pending`), met elsewhere | `make check-flat-timing` (port paths judged since commit c8cd2e5, memory derates since commit bbf0f30), top route 14 round 5 and partition route 5 repaired; `runs/release-1.1.rst` |
 | through-bus and fabric clocks, top | 1,000 ps, 2,500 ps | met at every corner | top route 14 round 5, signoff `slack` |
 | through-bus stage groups | within 30 ps of their mean | 16.7 ps at SS (mean 633.4 ps), 14.3 ps at FF | top route 14 round 5, `make report-top` on the sign-off extraction (the final stage's own report, without parasitics, had read 14.9 ps) |
 | tile time | at most 3,200 cycles | 2,503 | partition bench, `+test=workload` |
@@ -68,41 +79,34 @@ from the same sign-off runs.
 | partition utilization | 54% (52% to 56%) | 54.65% | `scripts/check_utilization.tcl`, partition route 5 repaired |
 | plain top channels | at most 12 um | 9.2 to 9.6 um | `scripts/check_channels.tcl`, top route 14 |
 | SLVT share | at most 35% of cells | partition 14.09%, top 20.23% | `scripts/check_vt.tcl` |
-| static IR drop | 0.5% partition, 2.0% top | partition VDD 0.291%, VSS 0.345%; top VDD 1.253%, VSS 0.867% with 170 mW a partition | signoff `ir`; maps in `runs/images/*_ir_*.png` |
+| static IR drop | 0.5% partition, 2.0% top | partition VDD 0.291%, VSS 0.345%; top VDD 1.253%, VSS 0.867% with 170 mW a partition (estimates: the memories' power comes from their typical view) | signoff `ir`; maps in `runs/images/*_ir_*.png` |
 | slew | Liberty's limits | partition: no pin over (worst data 307.5 ps, worst clock pin 44.1 ps at TT); top: no pin over (nearest its limit `u_partition_6/link_data[30]`, 94.7 ps at SS against the partition pins' 120 ps; worst clock pin 42.6 ps at TT) | signoff `electrical`, `clocks` |
 | coverage | 90% lines and branches | met at both levels | signoff `coverage` |
 | size | about 224,000 cells (requirement's estimate) | 639,740 placed (corrected plan 648,000), 232 macros | `scripts/check_counts.py` |
-| withdrawn 128x64 macros | none read | none in the 300 files read | `scripts/check_kit.py` |
+| withdrawn 128x64 macros | none read | release 1.0: none in the 300 files that the partition's flow and sign-off read; since commit fe9099a the check reads both levels' flows, sign-off configurations, netlists and views: none in the 304 files of its CI form (`make ci-kit`); `make signoff`'s form names 318 files and has not run on a complete build yet | `scripts/check_kit.py` |
 
 ## Closed and open
 
 Closed: the specification, interface specification and design review; the
-reference model; the RTL; the benches, coverage and the mutant draws at both
-levels, all run in CI; both levels through GDS, repair on their extracted
-routed databases and hand-off views, signed off with the release bars from
-rebuild 1; the project's own checks (utilization, SLVT share at both levels,
-channels, counts, the reduced kit, scan shift through the 24 partition
-chains and the top's 208 scan ports with the `scan_en` stability check, the
-four-state reset simulation, flat timing across the hierarchy in both modes
-at both corners, and the through-bus stage groups on the sign-off
-extraction). ECO 1's patch, test, flow and configuration, and the shift-mode
-models of the hand-off. `doc/integration.rst` takes its figures from the
-release 1.0 run and the hand-off views.
+reference model; the RTL with the two reset mends; the benches, coverage
+and the mutant draws at both levels, and the control crossing's unit bench,
+all run in CI; release 1.0 (both levels through GDS, repair on their
+extracted routed databases and hand-off views, signed off with the release
+bars from rebuild 1, and the project's own checks as they then stood); the
+shift-mode models of the hand-off. `doc/integration.rst` takes its figures
+from the release 1.0 run and the hand-off views.
 
-Open, none of them reported by a sign-off check:
+Open:
 
-- ECO 1 is not signed off: its first development database missed setup by
-  5.2 ps, and the second, with the cone packed beside the dropped
-  registers, did not finish its detailed route (`runs/eco-1.rst`); no figures
-  of `kwle_eco1` are recorded.
-- Release 1.1's single-commit rebuild (`runs/release-1.1.rst`) has not been
-  started, so release 1.1 is not signed off, and the comparison of its
-  databases with release 1.0's is still to be made.
+- Both levels are laid out again for the changes above
+  (`runs/rebuild-2.rst`); neither is signed off yet, and the targets table
+  still gives release 1.0's figures.
 - Release 1.0's top misses hold in flat timing in shift mode at FF:
   -4.3 ps at `scan_in[119]` and -1.4 ps at `scan_in[97]`, which its own
-  sign-off reads at +10.5 and +13.4 ps. The partition's Liberty view gives
-  each scan input one hold arc without the 5% derate of the delays inside
-  the partition. ECO 1 puts delay cells ahead of those inputs.
+  sign-off reads at +10.5 and +13.4 ps (listed in `signoff/pending`). The
+  partition's Liberty view gives each scan input one hold arc without the
+  5% derate of the delays inside the partition.
+- ECO 1 is not signed off and is outside the build (`runs/eco-1.rst`).
 - The mirroring step (`optimize_mirroring`) does not repeat exactly: in
   rebuild 1 two cells of the partition's placement and two hold buffers of
   its tree stage were mirrored the other way. The later detailed placements
@@ -112,19 +116,19 @@ Open, none of them reported by a sign-off check:
   the port paths, since the port delays refer to a clock pin picked when
   the SDC is read: on route 14 the fifth round read +11.9 ps of hold at
   `scan_in[119]`, the sign-off run +10.5 ps. The rounds keep a 5 ps guard
-  for it. The fourth repair round of route 12 had also read the hold of
-  `u_through_bus/u_write_west/skid_data[0]` 38 ps above the sign-off run;
-  the cause of that difference was not found.
-- The partition's view still reads about 8 ps more setup slack than flat
-  timing on the link into `u_partition_3` (route 12: +25.3 against
-  +17.0 ps at `link_data[13]`); not analysed.
+  for it.
+- The partition's view read about 8 ps more setup slack than flat timing
+  on the link into `u_partition_3` on route 12 (+25.3 against +17.0 ps at
+  `link_data[13]`); not analysed.
 - In shift mode the timer gives the register-file macros' clock pins no
   rising edge, so the shift models' latest `core_clk` tree paths end at the
   flops; not analysed.
-- The incremental detailed routes of the repair stages and of ECO 1 still
-  walk the whole die in their first two passes (about 18 minutes each on 12
-  threads for the top). A top round with nothing to repair, and 5 ps of
-  setup and hold in hand, skips its route.
+- The incremental detailed routes of the repair stages still walk the
+  whole die in their first two passes (about 18 minutes each on 12 threads
+  for the top). A top round with nothing to repair, and 5 ps of setup and
+  hold in hand, skips its route.
+- The top bench's twelve runs take 54 to 60 s together on a loaded
+  machine, over the 40 s that the sign-off tool asks for.
 
 ## Using the repository
 
@@ -140,11 +144,11 @@ which is the project's sign-off tool.
 | `make gds-partition` | the partition through scan stitching, clock tree, routing, fill and GDS |
 | `make eco-partition` | the repair on the partition's extracted routed database |
 | `make views-partition` | the partition's hand-off views |
-| `make handoff` | the hand-off views of both levels and of ECO 1's top in `build/handoff` |
+| `make handoff` | the hand-off views of both levels in `build/handoff` |
 | `make pin-tables` | the pin tables of both levels in `doc/` |
-| `make signoff` | both levels of release 1.0 and ECO 1's top to GDS, the `signoff` command on all three and the project's own checks on release 1.0 and on ECO 1's top (hours; `SIGNOFF_CORES=N` sets each sign-off run's cores, `SIGNOFF_ARGS=--release` judges the release bars) |
-| `make signoff-partition`, `make signoff-top`, `make signoff-eco1`, `make own-checks`, `make own-checks-eco1` | the parts of `make signoff`; `signoff-top` and `signoff-eco1` read a partition run newer than the partition's GDS and run one only when there is none |
-| `make eco1` | ECO 1: the patched copy (`make eco1-source`), its synthesis (`make synth-eco1`), the cone, and the ECO stage on release 1.0's final top to GDS in `build/eco1` |
+| `make signoff` | both levels to GDS, the `signoff` command on each and the project's own checks (hours; `SIGNOFF_CORES=N` sets each sign-off run's cores, `SIGNOFF_ARGS=--release` judges the release bars) |
+| `make signoff-partition`, `make signoff-top`, `make own-checks` | the parts of `make signoff`; `signoff-top` reads a partition run newer than the partition's GDS and runs one only when there is none |
+| `make check-crossing` | the control crossing's unit bench, with `fab_rst_n` asserted between two `fab_clk` edges |
 | `make report-top` | timing and clock balance of the final top on its sign-off extraction, with the through-bus stage groups held to 30 ps |
 | `make place-top` | partition abstract, top synthesis, floorplan and placement |
 | `make gds-top` | the top through scan stitching, clock tree, routing, fill and GDS |
@@ -167,7 +171,7 @@ top's about 18 GB.
 | `model/` | the bit-exact reference model and its checks |
 | `constraints/` | SDC for both levels and both modes |
 | `flow/` | synthesis configuration and the Tcl stages from floorplan to GDS and views |
-| `eco/` | ECO 1's patch on the RTL, the top bench and its run list, and the script that writes the patched copy; its flow is in `flow/eco/` |
+| `eco/` | ECO 1's patch on the RTL and the top bench and the script that writes the patched copy; its flow is in `flow/eco/` and `eco.mk`, outside the build, and runs at commit 76e0384 |
 | `scripts/` | the project's own checks and table generators |
 | `signoff/` | sign-off configurations and the locked limits |
 | `doc/` | specification, interface specification, design review |
