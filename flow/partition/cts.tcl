@@ -96,6 +96,120 @@ foreach pin $memory_pins {
   puts "[$inst getName] on [$best getName], [format %.1f [expr {$best_distance / double([$block getDefUnits])}]] um away"
 }
 
+# latency levelling
+# The tree builder balances the 70 clock gates against the registers only coarsely. On rebuild 2's
+# placement the bank flops' means came out between 358 and 479 ps at the slow corner, the other registers
+# near 420 ps and the register-file clock pins between 408 and 557 ps, and the latest banks missed setup
+# into the control logic by 62 ps after repair. As the specification has the macros balanced with the
+# flops, every group is brought up to the latest flop group's mean with delay buffers ahead of its tap: the
+# register tree's root, each bank's clock gate, and each register-file clock gate whose macro pin is early.
+# A macro pin that is late stays so.
+set ::clock_tree_built 1
+read_sdc constraints/kwle_partition.sdc
+set_propagated_clock [all_clocks]
+set db [ord::get_db]
+set delay_buffer BUFx4_ASAP7_75t_L
+
+# Mean slow-corner arrival (ps) over STA pins.
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# A delay buffer goes ahead of a tap (an odb input pin), at the tap's cell.
+proc add_delay {tap} {
+  global block db delay_buffer
+  set count 0
+  while {[$block findInst level_delay_$count] ne "NULL"} {
+    incr count
+  }
+  set buffer [odb::dbInst_create $block [$db findMaster $delay_buffer] level_delay_$count]
+  set output [odb::dbNet_create $block level_net_$count]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect [$tap getNet]
+  [$buffer findITerm Y] connect $output
+  $tap disconnect
+  $tap connect $output
+  lassign [[$tap getInst] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+set flop_pins {}
+foreach pin [all_registers -clock_pins] {
+  if {![string match fake* [get_name [[$pin instance] liberty_cell]]]} {
+    lappend flop_pins $pin
+  }
+}
+set groups {}
+set root [$block findInst clkbuf_regs_0_core_clk]
+if {$root eq "NULL"} {
+  error "latency levelling: no register tree root clkbuf_regs_0_core_clk"
+}
+set outside {}
+foreach pin $flop_pins {
+  if {[string first "g_bank\[" [get_full_name $pin]] != 0} {
+    lappend outside $pin
+  }
+}
+lappend groups registers [$root findITerm A] $outside flops
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set name [$inst getName]
+  if {[regexp {^g_bank\\\[(\d+)\\\]\.u_bank/u_clock_gate/} $name -> bank]} {
+    set pins {}
+    foreach pin $flop_pins {
+      if {[string first "g_bank\[$bank\]." [get_full_name $pin]] == 0} {
+        lappend pins $pin
+      }
+    }
+    lappend groups bank$bank [$inst findITerm CLK] $pins flops
+    continue
+  }
+  foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[string match fake* [[[$load getInst] getMaster] getName]]} {
+      set pin [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+      lappend groups $name [$inst findITerm CLK] [list $pin] macro
+    }
+  }
+}
+puts "latency levelling: [expr {[llength $groups] / 4}] groups"
+
+set tolerance 13.0
+set target ""
+for {set round 0} {$round < 12} {incr round} {
+  estimate_parasitics -placement
+  set means [dict create]
+  foreach {group tap pins kind} $groups {
+    dict set means $group [mean_arrival $pins]
+  }
+  if {$target eq ""} {
+    set target 0.0
+    foreach {group tap pins kind} $groups {
+      if {$kind eq "flops"} {
+        set target [expr {max($target, [dict get $means $group])}]
+      }
+    }
+  }
+  set added {}
+  foreach {group tap pins kind} $groups {
+    if {$target - [dict get $means $group] > $tolerance} {
+      add_delay $tap
+      lappend added $group
+    }
+  }
+  puts [format "latency levelling round %d, target %.1f ps: %d groups from %.1f to %.1f ps, delay added to %d" $round \
+    $target [llength $groups] [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]] \
+    [llength $added]]
+  if {![llength $added]} break
+}
+foreach {group tap pins kind} $groups {
+  puts [format "latency levelling: %-48s %6.1f ps" $group [dict get $means $group]]
+}
+
 # repair with the propagated tree
 # The SDC is read again so that the port budgets count from the built tree's mean arrival.
 set ::clock_tree_built 1
