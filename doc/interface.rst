@@ -380,9 +380,11 @@ plus 3 ``core_clk`` cycles when no synchronizer takes a metastable first
 sample. The worst case is a change just after a snapshot has been taken, which
 waits for that snapshot's handshake to return before the next snapshot carries
 it across. The search result count changes one ``core_clk`` cycle after its
-word is taken. The counts read 0 while the core is in reset. After
-``fab_rst_n`` they read 0 until the first snapshot after its release, and bit 1
-is set while the holding copy is sent again. The search result count wraps at
+word is taken. While bit 0 is set, ``STATUS`` reads exactly 0x00000001.
+After ``fab_rst_n`` the counts read 0 until the first snapshot after its
+release. The holding copy is sent again from the second ``fab_clk`` edge after
+the release, so a read issued in the first cycle after the release returns bit 1 clear,
+and bit 1 is then set while the copy is sent. The search result count wraps at
 its width, and ``dropped`` wraps at 256, so 256 dropped packets read as 0.
 
 Through-bus
