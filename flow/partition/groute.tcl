@@ -41,10 +41,15 @@ estimate_parasitics -global_routing
 repair_timing -setup -sequence unbuffer,sizeup,swap,buffer,vt_swap
 # Hold at the fast corner came out 10 ps below a 15 ps margin at sign-off, and flat timing with the top
 # can read a block's hold a few ps worse again, so the margin is 20 ps.
+# With its estimates from the global route, the resizer routes every changed net again after each hold
+# buffer, and a repair of about 6,500 endpoints ran for over an hour. Hold is repaired on placement
+# estimates inside an incremental global route instead, as in the repair stage, which checks hold again on
+# the extraction.
+global_route -start_incremental
+est::set_parasitics_src placement
 repair_timing -hold -hold_margin 20
 
 # The hold buffers can load a net past the slew limit, so the electrical repair runs once more.
-global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
