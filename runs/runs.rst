@@ -55,6 +55,10 @@ partition route 5, rebuild 1, rel.  18242f9   sign-off    +2.8      0         +9
 top route 14 repaired, round 5      18242f9   sign-off    +25.7     0         +10.5     0         0      5,335
 ECO 1, development 1                fb3176c   sign-off    -5.2      -5.2      +14.7     0         n/a    not read
 ECO 1, development 2                c2b6e7d   placement   +20.2     0         +14.4     not run   n/a    not read
+partition placement 6, rebuild 2    bbf0f30   placement   +0.6      0         not run   not run   n/a    not read
+partition clock tree 5, rebuild 2   bbf0f30   clock tree  -62.5     -822.7    +6.9      not run   n/a    not read
+partition clock tree 6, rebuild 2   1aa218f   clock tree  +0.6      0         +9.9      not run   n/a    not read
+partition route 6, rebuild 2        2a18e85   global rt.  -1.9      -1.9      +18.2     0         n/a    not read
 ==================================  ========  ==========  ========  ========  ========  ========  =====  ==========
 
 The ECO 1 rows are on release 1.0's top of rebuild 1. Development 1 is its
@@ -62,6 +66,11 @@ sign-off run, killed before routing, drc, lvs and ir; development 2 is the ECO
 stage's own estimate after its repairs, on the sign-off extraction for the
 nets that it left alone; its detailed route was stopped with 55 violations
 (``eco-1.rst``).
+
+The rebuild 2 rows are both levels laid out again for the reset mends and
+the memory check derate (``rebuild-2.rst``). Clock tree 5 is release 1.0's
+tree stage on the new placement, clock tree 6 the stage with latency
+levelling.
 
 Placement runs marked "(older)" were made on the way to commit 3b51a13 with
 RTL or settings that the records describe, and clock tree runs 1 and 2 with
@@ -130,5 +139,6 @@ Records:
 - release 1.0, both levels' release sign-off runs on rebuild 1 at commit 18242f9 (SIGNOFF PASS at both levels), own checks and hand-off views: ``release-1.0.rst``
 - ECO 1 on release 1.0's top: the patch and its test, the cone, the ECO stage and the first development run's sign-off (one setup miss of 5.2 ps on the new cone, whose cells had been spread over 240 um; killed before routing, drc, lvs and ir): ``eco-1.rst``
 - release 1.1: the findings on release 1.0 (flat timing's port paths and its scan-input hold misses, the final stage's reports, scan models) and the state of its rebuild: ``release-1.1.rst``
+- rebuild 2, both levels laid out again for the reset mends and the memory check derate (the partition tree's latency levelling, the global-route stage's hold repair): ``rebuild-2.rst``
 
 Pictures are in ``images/`` and short report excerpts in ``excerpts/``.
