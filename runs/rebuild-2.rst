@@ -103,3 +103,65 @@ minutes and read, after the incremental route::
   tns max -1.9
 
 with 6,195 hold buffers (route 5 read -5.6 ps and +17.9 ps here).
+
+Partition detailed route
+------------------------
+
+0 violations after 7 iterations (30,315, 3,322, 2,241, 37, 1, 1, 0) in
+44 minutes on 11 threads, 30.7 GB at its peak, and no antenna violation.
+
+Partition repair
+----------------
+
+On the sign-off extraction of the routed database (``signoff run
+--only parasitics``) the repair stage read setup -1.7 ps at SS (TNS
+-1.7 ps), hold +8.6 ps at FF and 45 lines of slew and capacitance
+violators. It strengthened the clock drivers whose sinks passed 55 ps of
+slew and repaired setup and hold, after which its own estimate read::
+
+  worst slack max 7.7
+  worst slack min 7.0
+  tns max 0.0
+
+Its detailed route of the changed nets ended with 0 violations after 5
+iterations (1,505, 195, 146, 1, 0) in 18 minutes on 10 threads, 33.5 GB at
+its peak. The final stage and the GDS followed, and the partition's views
+were written from it (20:43 and 20:45 UTC).
+
+.. image:: images/partition_routed_rebuild2.png
+
+The project's own checks on the partition's final database::
+
+  utilization 54.32%: cells and taps 12170.8 um2, macros 6905.4 um2, core 35115.3 um2 (fill and decaps 12803.0 um2 left out)
+  vt kwle_partition: SLVT 13226 of 92018 standard cells, 14.37% (LVT 19811, RVT 58981; fill, decaps and taps left out)
+  scan: 24 of 24 scan ports pass, 244 s (244 s to build and run)
+
+Partition sign-off
+------------------
+
+``make NUM_CORES=4 SIGNOFF_CORES=12 SIGNOFF_ARGS=--release
+signoff-partition`` at commit 2a18e85, 44 minutes on 12 cores
+(``build/signoff/kwle_partition``)::
+
+  PASS  slack        36 of 36 items passed, 498 s
+  PASS  drc          3 of 3 items passed, 924 s
+  PASS  lvs          7 of 7 items passed, 479 s
+  PASS  ir           2 of 2 items passed, 1010 s
+  SIGNOFF PASS kwle_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The worst setup path, at SS, is a write into a register file against the
+memory's derated 55 ps setup::
+
+  Startpoint: g_bank[5].u_bank/s4_use_read$_SDFF_PN0_
+  Endpoint: g_bank[5].u_bank/u_lower/u_macro
+                              -0.0550    1.3534   library setup time
+                                         0.0077   slack (MET)
+
+Hold is +8.0 ps at FF (``u_bank_access/update_tag[44]`` to
+``update_bin[14]``), and the memory pins' hold checks are taken at 55 ps.
+The figures line gives 152.55 mW of power. The run was not made with
+``--record``, so ``runs/signoff.csv`` does not hold these figures.
+
+Not done in this session: the top's tree stage onward, its sign-off, flat
+timing, the through-bus report, the top's own checks and the kit check's
+full form, all of which wait for the top.

@@ -23,8 +23,9 @@ at the same commit. The rebuild folder was started empty at commit 867845e
 and brought forward by `git pull`.
 
 Since release 1.0 the top's RTL and both levels' constraints have changed,
-so both levels are being laid out again (`runs/rebuild-2.rst`), and no
-layout of the design as it now stands is signed off yet:
+so both levels are being laid out again (rebuild 2, `runs/rebuild-2.rst`).
+The partition is rebuilt and judged (below); the top is synthesized and
+placed, and its tree, routing and repair rounds have not run yet:
 
 - STATUS reads exactly 0x00000001 while the core is in reset, where one
   read as a core reset began could show bit 0 with the old counts or a
@@ -42,6 +43,14 @@ layout of the design as it now stands is signed off yet:
 The top bench checks the first of these in its reset runs, and the control
 crossing's unit bench (`make check-crossing`) the second. Both fail on
 release 1.0's RTL and pass now.
+
+The partition's tree stage now levels the flop groups' clock latencies
+after the tree (each bank's clock gate, the register tree's root and the
+early register files get delay buffers), and its global-route stage
+repairs hold on placement estimates inside an incremental route (commits
+1aa218f and 2a18e85). Rebuild 2's partition, with the memories' 55 ps
+checks, reads setup +7.7 ps at SS (a write into a register file of bank 5)
+and hold +8.0 ps at FF in its sign-off run, `signoff run signoff/kwle_partition.toml --release` at commit 2a18e85 (`make signoff-partition`): SIGNOFF PASS, 29 checks passed. That run was not made with `--record`, so `runs/signoff.csv` still holds release 1.0's figures.
 
 ECO 1, which makes `STATUS.dropped` hold at 255 (`runs/eco-1.rst`), was
 made on release 1.0's top and is not signed off. Its patch, flow and
@@ -68,7 +77,7 @@ marked "(estimate)".
 
 | Target | Goal | Measured | Source |
 |---|---|---|---|
-| core clock, partition | 943 ps, SS and FF | setup +2.8 ps (SS), hold +9.1 ps, both modes, with the memories' setup and hold at 50 ps; their 55 ps gives -2.2 ps on the worst path (estimate) | partition route 5 repaired, signoff `slack` |
+| core clock, partition | 943 ps, SS and FF | setup +2.8 ps (SS), hold +9.1 ps, both modes, with the memories' setup and hold at 50 ps; their 55 ps gives -2.2 ps on the worst path (estimate). Rebuild 2, at 55 ps: setup +7.7 ps (SS), hold +8.0 ps (FF), both modes (estimate) | partition route 5 repaired; rebuild 2's partition; signoff `slack` |
 | core clock, top | 943 ps | setup +25.7 ps (SS); hold +14.8 ps in function mode, +10.5 ps in shift mode (FF) | top route 14 round 5, signoff `slack` |
 | flat timing across the hierarchy | no negative slack between registers, macros and ports | release 1.0: between registers setup +2.8 ps (SS, inside a partition), hold +8.2 ps (FF), both modes, without any memory derate (estimate); port paths **-4.3 ps** of hold at FF in shift mode (`scan_in[119]`, listed in `signoff/pending`), met elsewhere | `make check-flat-timing` (port paths judged since commit c8cd2e5, memory derates since commit bbf0f30), top route 14 round 5 and partition route 5 repaired; `runs/release-1.1.rst` |
 | through-bus and fabric clocks, top | 1,000 ps, 2,500 ps | met at every corner | top route 14 round 5, signoff `slack` |
@@ -76,9 +85,9 @@ marked "(estimate)".
 | tile time | at most 3,200 cycles | 2,503 | partition bench, `+test=workload` |
 | bin-update latency | at most 4 cycles | 4 | partition bench, `+test=latency` |
 | search rate | at least 640 pixels per 1,000 cycles | 795 | top bench, `+test=workload` |
-| partition utilization | 54% (52% to 56%) | 54.65% | `scripts/check_utilization.tcl`, partition route 5 repaired |
+| partition utilization | 54% (52% to 56%) | 54.65%; rebuild 2: 54.32% | `scripts/check_utilization.tcl`, partition route 5 repaired |
 | plain top channels | at most 12 um | 9.2 to 9.6 um | `scripts/check_channels.tcl`, top route 14 |
-| SLVT share | at most 35% of cells | partition 14.09%, top 20.23% | `scripts/check_vt.tcl` |
+| SLVT share | at most 35% of cells | partition 14.09% (rebuild 2: 14.37%), top 20.23% | `scripts/check_vt.tcl` |
 | static IR drop | 0.5% partition, 2.0% top | partition VDD 0.291%, VSS 0.345%; top VDD 1.253%, VSS 0.867% with 170 mW a partition (estimates: the memories' power comes from their typical view) | signoff `ir`; maps in `runs/images/*_ir_*.png` |
 | slew | Liberty's limits | partition: no pin over (worst data 307.5 ps, worst clock pin 44.1 ps at TT); top: no pin over (nearest its limit `u_partition_6/link_data[30]`, 94.7 ps at SS against the partition pins' 120 ps; worst clock pin 42.6 ps at TT) | signoff `electrical`, `clocks` |
 | coverage | 90% lines and branches | met at both levels | signoff `coverage` |
