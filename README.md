@@ -108,8 +108,10 @@ from the release 1.0 run and the hand-off views.
 Open:
 
 - Both levels are laid out again for the changes above
-  (`runs/rebuild-2.rst`); neither is signed off yet, and the targets table
-  still gives release 1.0's figures.
+  (`runs/rebuild-2.rst`). The partition signs off with the release bars;
+  the top's tree, routing, repair rounds and sign-off, flat timing and the
+  top's own checks have not run, and the targets table gives release 1.0's
+  figures apart from the partition rows that name rebuild 2.
 - Release 1.0's top misses hold in flat timing in shift mode at FF:
   -4.3 ps at `scan_in[119]` and -1.4 ps at `scan_in[97]`, which its own
   sign-off reads at +10.5 and +13.4 ps (listed in `signoff/pending`). The
