@@ -159,8 +159,15 @@ memory's derated 55 ps setup::
 
 Hold is +8.0 ps at FF (``u_bank_access/update_tag[44]`` to
 ``update_bin[14]``), and the memory pins' hold checks are taken at 55 ps.
-The figures line gives 152.55 mW of power. The run was not made with
-``--record``, so ``runs/signoff.csv`` does not hold these figures.
+The figures line gives 152.55 mW of power. The sign-off command refuses
+``--record`` with ``--release``, so the figures were recorded by a second
+run on the same databases, ``signoff run signoff/kwle_partition.toml -j 6
+--only placement,routing,slack,power --record`` (4 checks passed; 8
+figures written to ``runs/signoff.csv``)::
+
+  die_area_um2=35941 core_area_um2=35115 cell_area_um2=11963
+  wire_length_um=5.427e+05 power_mw=152.55 period_ns=0.943
+  setup_slack_ns=0.007724 hold_slack_ns=0.008003
 
 Not done in this session: the top's tree stage onward, its sign-off, flat
 timing, the through-bus report, the top's own checks and the kit check's

@@ -50,7 +50,7 @@ early register files get delay buffers), and its global-route stage
 repairs hold on placement estimates inside an incremental route (commits
 1aa218f and 2a18e85). Rebuild 2's partition, with the memories' 55 ps
 checks, reads setup +7.7 ps at SS (a write into a register file of bank 5)
-and hold +8.0 ps at FF in its sign-off run, `signoff run signoff/kwle_partition.toml --release` at commit 2a18e85 (`make signoff-partition`): SIGNOFF PASS, 29 checks passed. That run was not made with `--record`, so `runs/signoff.csv` still holds release 1.0's figures.
+and hold +8.0 ps at FF in its sign-off run, `signoff run signoff/kwle_partition.toml --release` at commit 2a18e85 (`make signoff-partition`): SIGNOFF PASS, 29 checks passed. Its figures were recorded into `runs/signoff.csv` by `signoff run signoff/kwle_partition.toml --only placement,routing,slack,power --record` on the same databases (the command refuses `--record` with `--release`).
 
 ECO 1, which makes `STATUS.dropped` hold at 255 (`runs/eco-1.rst`), was
 made on release 1.0's top and is not signed off. Its patch, flow and
