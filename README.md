@@ -163,7 +163,7 @@ which is the project's sign-off tool.
 | `make report-top` | timing and clock balance of the final top on its sign-off extraction, with the through-bus stage groups held to 30 ps |
 | `make place-top` | partition abstract, top synthesis, floorplan and placement |
 | `make gds-top` | the top through scan stitching, clock tree, routing, fill and GDS |
-| `make eco-top` | the first repair round on the top's extracted routed database; `make build/top/eco5.odb` runs all five rounds, each on the extraction of the one before |
+| `make eco-top` | the first repair round on the top's extracted routed database; the final stage reads the second round (`TOP_LAST_ROUND` in `flow/top/top.mk`), and `make build/top/eco5.odb` runs all five rounds, each on the extraction of the one before |
 | `python3 model/make_cases.py` | regenerates the test cases in `tests/cases` |
 
 `build/` holds every result and is not committed. A stage is redone when the
