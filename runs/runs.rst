@@ -59,6 +59,15 @@ partition placement 6, rebuild 2    bbf0f30   placement   +0.6      0         no
 partition clock tree 5, rebuild 2   bbf0f30   clock tree  -62.5     -822.7    +6.9      not run   n/a    not read
 partition clock tree 6, rebuild 2   1aa218f   clock tree  +0.6      0         +9.9      not run   n/a    not read
 partition route 6, rebuild 2        2a18e85   global rt.  -1.9      -1.9      +18.2     0         n/a    not read
+partition route 6, rebuild 2        2a18e85   routed      -1.7      -1.7      +8.6      0         0      not read
+partition route 6 repaired, reb. 2  2a18e85   sign-off    +7.7      0         +8.0      0         0      11,963
+top placement 4, rebuild 2          be1bd51   placement   +26.4     0         not run   not run   n/a    not read
+top route 15, rebuild 2             c594c1b   clock tree  +3.3      0         +7.5      not run   n/a    not read
+top route 15, rebuild 2             c594c1b   global rt.  +0.4      0         +14.7     0         n/a    not read
+top route 15, rebuild 2             c594c1b   routed      -27.2     -220.5    -13.7     0         0      not read
+top route 15 repaired, rebuild 2    c594c1b   routed      -0.4      -0.4      +6.1      0         0      not read
+top route 15 repaired, round 2      c594c1b   routed      +1.6      0         +13.5     0         0      not read
+top route 15 repaired, round 2      13b445b   sign-off    +1.6      0         +14.9     0         0      5,324
 ==================================  ========  ==========  ========  ========  ========  ========  =====  ==========
 
 The ECO 1 rows are on release 1.0's top of rebuild 1. Development 1 is its
@@ -70,7 +79,10 @@ nets that it left alone; its detailed route was stopped with 55 violations
 The rebuild 2 rows are both levels laid out again for the reset mends and
 the memory check derate (``rebuild-2.rst``). Clock tree 5 is release 1.0's
 tree stage on the new placement, clock tree 6 the stage with latency
-levelling.
+levelling. The routed rows of top route 15 are each repair round's timing
+of the sign-off extraction before its repairs (the route, then rounds 1
+and 2); the final stage reads round 2, since the third round stopped in
+its setup repair.
 
 Placement runs marked "(older)" were made on the way to commit 3b51a13 with
 RTL or settings that the records describe, and clock tree runs 1 and 2 with

@@ -1,18 +1,18 @@
 name,figure,value
 kwle,bench_pixels_per_kcycle,795
-kwle,cell_area_um2,5335.04
+kwle,cell_area_um2,5323.97
 kwle,core_area_um2,351755
 kwle,die_area_um2,354601
-kwle,excepted_endpoints,616
-kwle,exceptions,13
+kwle,excepted_endpoints,812
+kwle,exceptions,15
 kwle,hold_slack_ns,0.015001
-kwle,max_delays_ns,16.4145
+kwle,max_delays_ns,17.6645
 kwle,period_ns,0.943
-kwle,power_mw,1372.71
+kwle,power_mw,1372.66
 kwle,setup_slack_ns,0.010313
-kwle,synth_cells,26933
-kwle,timed_endpoints,23924
-kwle,wire_length_um,999245
+kwle,synth_cells,26990
+kwle,timed_endpoints,23928
+kwle,wire_length_um,990633
 kwle_partition,bench_bin_update_cycles,4
 kwle_partition,bench_queued_tile_cycles,4759
 kwle_partition,bench_tile_cycles,2503

@@ -10,22 +10,26 @@ image's tiles into 48 prefix-code groups, and the through-bus of the JPEG
 decode cluster. It is implemented on ASAP7 at 943 ps (1.06 GHz, SS, 0.63 V,
 100 C) on a reduced kit without the withdrawn 128x64 macros.
 
-![routed top, route 14 after its fifth repair round (release 1.0, rebuild 1)](runs/images/top_routed_14_round5.png)
+![routed top, route 15 (rebuild 2), final stage on its second repair round](runs/images/top_routed_rebuild2.png)
 
-Release 1.0 is made (`runs/release-1.0.rst`). Both levels were built by
-`make` in one rebuild folder (rebuild 1, `runs/rebuild-1.rst`) and signed
-off there by `make signoff SIGNOFF_ARGS=--release` at commit 18242f9:
-SIGNOFF PASS for the partition (route 5 repaired, 29 checks passed) and
-for the top (route 14 after five repair rounds, 30 checks passed), both
-with the release bars, and the project's own checks, as they then stood,
-passed on the same databases. `make handoff` wrote the hand-off views of both levels from them
-at the same commit. The rebuild folder was started empty at commit 867845e
-and brought forward by `git pull`.
+Both levels are laid out again since release 1.0 (rebuild 2,
+`runs/rebuild-2.rst`) and signed off with the release bars:
 
-Since release 1.0 the top's RTL and both levels' constraints have changed,
-so both levels are being laid out again (rebuild 2, `runs/rebuild-2.rst`).
-The partition is rebuilt and judged (below); the top is synthesized and
-placed, and its tree, routing and repair rounds have not run yet:
+- partition: `signoff run signoff/kwle_partition.toml --release` at commit
+  2a18e85 (`make signoff-partition`), SIGNOFF PASS, 29 checks passed;
+  setup +7.7 ps at SS (a write into a register file of bank 5, against
+  the memory's derated 55 ps setup), hold +8.0 ps at FF;
+- top: `make SIGNOFF_ARGS=--release signoff-top` at commit 13b445b,
+  SIGNOFF PASS, 30 checks passed; setup +1.6 ps at SS (the through-bus
+  input `xbw_wr_valid` into the west write slice), hold +14.9 ps at FF.
+
+Both levels' figures were recorded into `runs/signoff.csv` by `--only
+... --record` runs on the same databases (the command refuses `--record`
+with `--release`). Release 1.0 (`runs/release-1.0.rst`, rebuild 1, commit
+18242f9) is superseded by this layout; its hand-off views have not been
+written again from rebuild 2 (`make handoff` has not run on it).
+
+What changed since release 1.0:
 
 - STATUS reads exactly 0x00000001 while the core is in reset, where one
   read as a core reset began could show bit 0 with the old counts or a
@@ -48,9 +52,8 @@ The partition's tree stage now levels the flop groups' clock latencies
 after the tree (each bank's clock gate, the register tree's root and the
 early register files get delay buffers), and its global-route stage
 repairs hold on placement estimates inside an incremental route (commits
-1aa218f and 2a18e85). Rebuild 2's partition, with the memories' 55 ps
-checks, reads setup +7.7 ps at SS (a write into a register file of bank 5)
-and hold +8.0 ps at FF in its sign-off run, `signoff run signoff/kwle_partition.toml --release` at commit 2a18e85 (`make signoff-partition`): SIGNOFF PASS, 29 checks passed. Its figures were recorded into `runs/signoff.csv` by `signoff run signoff/kwle_partition.toml --only placement,routing,slack,power --record` on the same databases (the command refuses `--record` with `--release`).
+1aa218f and 2a18e85). The top's final stage reads its second repair
+round, since the third stopped in its setup repair (commit 13b445b).
 
 ECO 1, which makes `STATUS.dropped` hold at 255 (`runs/eco-1.rst`), was
 made on release 1.0's top and is not signed off. Its patch, flow and
@@ -64,59 +67,62 @@ assertion code (commit ec87075) and in the two reset mends above.
 
 ## Targets and measured results
 
-Every figure comes from the release 1.0 run at commit 18242f9 on rebuild 1
-(`runs/release-1.0.rst`): the sign-off runs of partition route 5 repaired
-and top route 14 after its fifth repair round (both SIGNOFF PASS with
-`--release`), and the project's own checks in the same `make signoff`,
-unless the row names another run. Timing is extracted, with propagated
-clocks, 5% OCV and the specification's uncertainties. Bench figures are
-from the same sign-off runs. These figures describe release 1.0, before the
-changes above, until the new layout is signed off. The memories have a
-typical view only, so every figure that rests on it is an estimate and is
-marked "(estimate)".
+Every figure comes from rebuild 2 (`runs/rebuild-2.rst`): the release
+sign-off runs of the partition (commit 2a18e85) and of the top (commit
+13b445b), both SIGNOFF PASS, and the project's own checks on the same
+databases, unless the row names another run. Timing is extracted, with
+propagated clocks, 5% OCV and the specification's uncertainties; the
+memories' delays and checks are derated by 10%. Bench figures are from
+the same sign-off runs. The memories have a typical view only, so every
+figure that rests on it is an estimate and is marked "(estimate)".
 
 | Target | Goal | Measured | Source |
 |---|---|---|---|
-| core clock, partition | 943 ps, SS and FF | setup +2.8 ps (SS), hold +9.1 ps, both modes, with the memories' setup and hold at 50 ps; their 55 ps gives -2.2 ps on the worst path (estimate). Rebuild 2, at 55 ps: setup +7.7 ps (SS), hold +8.0 ps (FF), both modes (estimate) | partition route 5 repaired; rebuild 2's partition; signoff `slack` |
-| core clock, top | 943 ps | setup +25.7 ps (SS); hold +14.8 ps in function mode, +10.5 ps in shift mode (FF) | top route 14 round 5, signoff `slack` |
-| flat timing across the hierarchy | no negative slack between registers, macros and ports | release 1.0: between registers setup +2.8 ps (SS, inside a partition), hold +8.2 ps (FF), both modes, without any memory derate (estimate); port paths **-4.3 ps** of hold at FF in shift mode (`scan_in[119]`, listed in `signoff/pending`), met elsewhere | `make check-flat-timing` (port paths judged since commit c8cd2e5, memory derates since commit bbf0f30), top route 14 round 5 and partition route 5 repaired; `runs/release-1.1.rst` |
-| through-bus and fabric clocks, top | 1,000 ps, 2,500 ps | met at every corner | top route 14 round 5, signoff `slack` |
-| through-bus stage groups | within 30 ps of their mean | 16.7 ps at SS (mean 633.4 ps), 14.3 ps at FF | top route 14 round 5, `make report-top` on the sign-off extraction (the final stage's own report, without parasitics, had read 14.9 ps) |
+| core clock, partition | 943 ps, SS and FF | setup +7.7 ps (SS, a register-file write against the derated 55 ps setup), hold +8.0 ps (FF), both modes (estimate) | partition sign-off, `slack` |
+| core clock, top | 943 ps | setup +1.6 ps (SS, through-bus input `xbw_wr_valid` into the west write slice; between top registers +28.0 ps); hold +14.9 ps (FF), both modes; shift-mode scan inputs +21.7 ps at SS | top sign-off, `slack` |
+| flat timing across the hierarchy | no negative slack between registers, macros and ports | every mode and corner passes: between registers setup +7.7 ps (SS), hold +2.7 ps (FF, inside a partition; the partition alone reads +8.0 ps); port paths setup +1.6 ps (SS), hold +0.1 ps (FF, shift mode, `scan_in[99]` into `u_partition_4`) (estimate) | `make check-flat-timing` on both sign-off runs' netlists and extractions |
+| through-bus and fabric clocks, top | 1,000 ps, 2,500 ps | met at every corner | top sign-off, `slack` |
+| through-bus stage groups | within 30 ps of their mean | 24.6 ps at SS, 19.1 ps at FF | `make report-top` on the sign-off extraction |
 | tile time | at most 3,200 cycles | 2,503 | partition bench, `+test=workload` |
 | bin-update latency | at most 4 cycles | 4 | partition bench, `+test=latency` |
 | search rate | at least 640 pixels per 1,000 cycles | 795 | top bench, `+test=workload` |
-| partition utilization | 54% (52% to 56%) | 54.65%; rebuild 2: 54.32% | `scripts/check_utilization.tcl`, partition route 5 repaired |
-| plain top channels | at most 12 um | 9.2 to 9.6 um | `scripts/check_channels.tcl`, top route 14 |
-| SLVT share | at most 35% of cells | partition 14.09% (rebuild 2: 14.37%), top 20.23% | `scripts/check_vt.tcl` |
-| static IR drop | 0.5% partition, 2.0% top | partition VDD 0.291%, VSS 0.345%; top VDD 1.253%, VSS 0.867% with 170 mW a partition (estimates: the memories' power comes from their typical view) | signoff `ir`; maps in `runs/images/*_ir_*.png` |
-| slew | Liberty's limits | partition: no pin over (worst data 307.5 ps, worst clock pin 44.1 ps at TT); top: no pin over (nearest its limit `u_partition_6/link_data[30]`, 94.7 ps at SS against the partition pins' 120 ps; worst clock pin 42.6 ps at TT) | signoff `electrical`, `clocks` |
+| partition utilization | 54% (52% to 56%) | 54.32% | `scripts/check_utilization.tcl` |
+| plain top channels | at most 12 um | 9.2 to 9.6 um | `scripts/check_channels.tcl`, placed top |
+| SLVT share | at most 35% of cells | partition 14.37%, top 20.17% | `scripts/check_vt.tcl` |
+| static IR drop | 0.5% partition, 2.0% top | partition VDD 0.291%, VSS 0.312%; top VDD 1.238%, VSS 1.076% (estimates: the memories' power comes from their typical view) | signoff `ir` |
+| slew | Liberty's limits | partition: no pin over (worst data 290.4 ps at FF against 320 ps, worst clock pin 48.3 ps at TT against 60 ps); top: no pin over (nearest its limit `u_partition_6/scan_in[22]`, 95.6 ps at SS against the partition pins' 120 ps; worst clock pin 37.8 ps at TT) | signoff `electrical`, `clocks` |
 | coverage | 90% lines and branches | met at both levels | signoff `coverage` |
-| size | about 224,000 cells (requirement's estimate) | 639,740 placed (corrected plan 648,000), 232 macros | `scripts/check_counts.py` |
-| withdrawn 128x64 macros | none read | release 1.0: none in the 300 files that the partition's flow and sign-off read; since commit fe9099a the check reads both levels' flows, sign-off configurations, netlists and views: none in the 304 files of its CI form (`make ci-kit`); `make signoff`'s form names 318 files and has not run on a complete build yet | `scripts/check_kit.py` |
+| size | about 224,000 cells (requirement's estimate) | 639,538 placed (corrected plan 648,000), 232 macros | `scripts/check_counts.py`, placed databases |
+| withdrawn 128x64 macros | none read | none in the 318 files that both levels' flows, sign-off configurations, netlists (the sign-off runs' included) and views read (190 of them in the reduced kit), `make check-kit` after the top's sign-off; CI's form (`make ci-kit`) reads 304 | `scripts/check_kit.py` |
 
 ## Closed and open
 
 Closed: the specification, interface specification and design review; the
 reference model; the RTL with the two reset mends; the benches, coverage
 and the mutant draws at both levels, and the control crossing's unit bench,
-all run in CI; release 1.0 (both levels through GDS, repair on their
-extracted routed databases and hand-off views, signed off with the release
-bars from rebuild 1, and the project's own checks as they then stood); the
-shift-mode models of the hand-off. `doc/integration.rst` takes its figures
-from the release 1.0 run and the hand-off views.
+all run in CI; rebuild 2 (both levels through GDS, repair on their
+extracted routed databases, signed off with the release bars, and the
+project's own checks listed in the targets table); release 1.0 and the
+shift-mode models of its hand-off. `doc/integration.rst` takes its figures
+from the release 1.0 run and its hand-off views.
 
 Open:
 
-- Both levels are laid out again for the changes above
-  (`runs/rebuild-2.rst`). The partition signs off with the release bars;
-  the top's tree, routing, repair rounds and sign-off, flat timing and the
-  top's own checks have not run, and the targets table gives release 1.0's
-  figures apart from the partition rows that name rebuild 2.
-- Release 1.0's top misses hold in flat timing in shift mode at FF:
-  -4.3 ps at `scan_in[119]` and -1.4 ps at `scan_in[97]`, which its own
-  sign-off reads at +10.5 and +13.4 ps (listed in `signoff/pending`). The
-  partition's Liberty view gives each scan input one hold arc without the
-  5% derate of the delays inside the partition.
+- The hand-off views (`make handoff`) and the pin tables have not been
+  written again from rebuild 2; `doc/integration.rst` still quotes
+  release 1.0.
+- Flat timing passes with little hold margin at FF: +0.1 ps at the scan
+  input `scan_in[99]` into `u_partition_4` in shift mode (the top's sign-off
+  reads its scan inputs at +14.9 ps or more), and +2.7 ps inside a
+  partition, which the partition's own sign-off reads at +8.0 ps. The
+  partition view gives each scan input one hold arc without the 5% derate
+  of the delays inside the partition.
+- The top's third repair round stops in its setup repair with RSZ-0074:
+  the buffering move finds that the incremental global route of a net
+  rerouted by the second round reaches one of its 10 pins. The final stage
+  reads the second round, which met setup (+1.6 ps) and hold on its own
+  extraction; the cause in the router's state is not analysed, and a
+  layout that needs a third round would stop there.
 - ECO 1 is not signed off and is outside the build (`runs/eco-1.rst`).
 - The mirroring step (`optimize_mirroring`) does not repeat exactly: in
   rebuild 1 two cells of the partition's placement and two hold buffers of
@@ -135,9 +141,14 @@ Open:
   rising edge, so the shift models' latest `core_clk` tree paths end at the
   flops; not analysed.
 - The incremental detailed routes of the repair stages still walk the
-  whole die in their first two passes (about 18 minutes each on 12 threads
-  for the top). A top round with nothing to repair, and 5 ps of setup and
-  hold in hand, skips its route.
+  whole die in their first two passes (30 to 32 minutes each on 12 threads
+  for the top in rebuild 2, whose two rounds took 78 and 66 minutes). A
+  top round with nothing to repair, and 5 ps of setup and hold in hand,
+  skips its route.
+- The top's `core_clk` flops sit at a mean latency of 722.7 ps at SS
+  (rebuild 1: about 600 ps), since the partition's insertion delay rose to
+  488 ps with the levelled tree; the longer common path adds OCV to every
+  top path. Not changed.
 - The top bench's twelve runs take 54 to 60 s together on a loaded
   machine, over the 40 s that the sign-off tool asks for.
 
