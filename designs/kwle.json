@@ -87,6 +87,7 @@
       "+test=xbus",
       "+test=backpressure +seed=4",
       "+test=probe",
+      "+test=poll",
       "+test=clusters",
       "+test=spread",
       "+test=mixed +seed=5"

@@ -546,6 +546,19 @@ def probe_case():
     return case
 
 
+def poll_case():
+    """Probes of partitions 7 down to 1 as the first packets after reset, so that the first
+    result words come from partitions that the collector reaches only by polling past partition 0,
+    which sends nothing in this case (specification, the collector serves one partition at a time
+    and polls the next one for four cycles). The banks hold zero after their reset clear."""
+    case = TopCase([(model.REGISTER_CONTROL, 1)])
+    for partition in range(model.PARTITIONS - 1, 0, -1):
+        case.probe(partition, partition % model.BANKS, 0x40 * partition + 3)
+    if sorted((word >> 120) & 15 for word in case.out) != list(range(1, model.PARTITIONS)):
+        raise ValueError("poll: one probe result from each of partitions 1 to 7")
+    return case
+
+
 def cluster_tile(rng, palette, words):
     result = []
     for _ in range(words):
@@ -728,6 +741,7 @@ def generate(root):
     summary["top/workload"] = write_top_case(top_folder, "workload", workload_case())
     summary["top/grouping"] = write_top_case(top_folder, "grouping", grouping_case())
     summary["top/probe"] = write_top_case(top_folder, "probe", probe_case())
+    summary["top/poll"] = write_top_case(top_folder, "poll", poll_case())
     summary["top/clusters"] = write_top_case(top_folder, "clusters", clusters_case())
     summary["top/spread"] = write_top_case(top_folder, "spread", spread_case())
     summary["top/mixed"] = write_top_case(top_folder, "mixed", mixed_case())

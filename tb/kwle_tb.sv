@@ -1678,6 +1678,11 @@ module kwle_tb;
         watchdog_cycles = 60000;
         run_stream("probe");
       end
+      "poll": begin
+        // probes of partitions 7 to 1 first after reset; partition 0 sends nothing
+        watchdog_cycles = 20000;
+        run_stream("poll");
+      end
       "clusters": begin
         watchdog_cycles = 400000;
         run_stream("clusters");
