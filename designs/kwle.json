@@ -87,7 +87,6 @@
       "+test=xbus",
       "+test=backpressure +seed=4",
       "+test=probe",
-      "+test=poll",
       "+test=clusters",
       "+test=spread",
       "+test=mixed +seed=5"

@@ -1675,11 +1675,13 @@ module kwle_tb;
         run_stream("grouping");
       end
       "probe": begin
+        // poll first: probes of partitions 7 to 1 as the first packets after reset, partition 0
+        // sending nothing; the probe case follows without a reset
         watchdog_cycles = 60000;
+        run_stream("poll");
         run_stream("probe");
       end
       "poll": begin
-        // probes of partitions 7 to 1 first after reset; partition 0 sends nothing
         watchdog_cycles = 20000;
         run_stream("poll");
       end
