@@ -13,6 +13,7 @@ partition   all / control      27/31, 16/21       after ``+test=banks``
 top         all / control      22/30, 14/20       first run (FAIL)
 top         all / control      25/30, 16/20       after ``clusters`` and ``spread``
 top         all / control      26/30, 16/20       after ``gaps``
+top         all / control      26/30, 16/20       after ``poll`` in ``probe``
 ==========  =================  =================  ==========================
 
 The first top run failed the 'all' draw:
@@ -64,3 +65,36 @@ Survivors left, with what is known of each:
 - partition 108: bank 1's clock gate not opened by reset. Its control flops
   already hold their reset values whenever the gate stays shut, and the clear
   after reset rewrites every word before ``link_ready`` rises.
+
+A fault outside the draw
+------------------------
+
+``in_result`` in ``rtl/kwle_collector.sv`` reset to 1 instead of 0. The
+collector then stays on partition 0 after every core reset until partition 0
+sends a word, and only then polls the others. The twelve top runs passed on
+it: in those that send packets, the first result after each reset comes
+from partition 0 (search tiles start at partition 0, and every partition
+answers a ``GROUP``), and the bench compares result words partition by partition, not their order
+across partitions.
+
+The top bench's ``probe`` run now starts with the ``poll`` case
+(``tests/cases/top/poll``, commit 84c9167): its first packets after reset
+are probes of partitions 7 down to 1 and none of partition 0, and all seven
+result words must arrive before the run's watchdog at 60,000 core cycles;
+the ``probe`` case follows without a reset. The poll case is not a run of
+its own, since the sign-off tool takes at most 12 bench runs
+(``+test=poll`` runs it alone). On the RTL the run passes at core cycle
+1237. On a copy of the RTL with the fault, built by Verilator with the
+command's bench options and run with its twelve command lines, the other
+eleven runs pass and ``probe`` fails::
+
+   BENCH FAIL [start] watchdog at core cycle 60000: 0 of 7 result words received
+
+The command's draw, ``signoff run signoff/kwle.toml --only
+lock,design,bench,coverage,mutants`` at commit 84c9167 (CI's top function
+run), catches 26 of 30 and 16 of 20 as before; the fault above is not in
+its draw.
+
+The run bounds no serving time: the specification serves a waiting
+partition "within about 64 cycles", which is not a limit, so a fault that
+only slows the polling still passes every top run.

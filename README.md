@@ -149,8 +149,20 @@ Open:
   (rebuild 1: about 600 ps), since the partition's insertion delay rose to
   488 ps with the levelled tree; the longer common path adds OCV to every
   top path. Not changed.
-- The top bench's twelve runs take 54 to 60 s together on a loaded
-  machine, over the 40 s that the sign-off tool asks for.
+- The top's sign-off at commit 13b445b ran the bench before its probe run
+  began with the poll case (commit 84c9167, `runs/mutants.rst`), which
+  catches a collector that waits on partition 0 after a reset; the top's
+  sign-off has not run again since. CI runs the new bench with its coverage
+  and mutant draw.
+- The top bench's twelve runs take 45 to 60 s together (45 s in `signoff
+  run signoff/kwle.toml --only design,bench` at commit 84c9167, 54 to 60 s
+  on a loaded machine in rebuild 2's sign-off runs), over the 40 s that the
+  sign-off tool asks for.
+- The top bench holds no bound on how soon the collector serves a waiting
+  partition (the specification says about 64 cycles): the probe run's poll
+  case shows that every partition is reached after a reset without
+  partition 0 sending, but a fault that only slows the polling passes every
+  run.
 
 ## Using the repository
 
